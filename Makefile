@@ -166,6 +166,10 @@ include flow/views.mk
 # OWN SIGN-OFF CHECKS
 include signoff/own.mk
 
+# RELEASE 1.1
+include eco/framing.mk
+include eco/framing_views.mk
+
 # SIGN-OFF
 # Every stage is rebuilt from an empty build folder, then the sign-off command and the project's own checks run on the
 # routed layout. Every step runs even after a failure, and the last line counts them.

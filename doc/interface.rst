@@ -151,6 +151,39 @@ An input word is accepted when ``smp_valid`` is 1, CTRL.SAMPLE_EN is 1 and eithe
 running. Clearing CTRL.SAMPLE_EN stops the path: words are dropped until the next ``smp_start`` word after it is set again.
 Dropped words do not enter the history, the block count or any unit. A swap is taken only by an accepted ``smp_start`` word.
 
+Misframed blocks (release 1.1)
+------------------------------
+
+Release 1.0 equalizes a block of any length without telling firmware: an early ``smp_start`` word simply opens a new block, and a
+missing one lets the index run on to its saturation at 127. Release 1.1 counts such blocks. Decisions, latency, throughput, ports,
+clocks and memories are the same as in release 1.0 for every input.
+
+A block is open while the path is running, from an accepted ``smp_start`` word until the next accepted ``smp_start`` word, a core
+reset, or the path stopping (CTRL.SAMPLE_EN cleared). A well-framed block holds exactly 66 accepted words, index 0 to 65. A block
+is misframed when
+
+* an accepted ``smp_start`` word closes it while its last word had an index below 65 (a short block), or
+* an accepted word without ``smp_start`` would take index 66 (a long block: the start that was due did not come).
+
+Each misframed block is counted once, at the first of these events, so a long block that a start later closes is not counted
+again. A block that ends by a core reset or by the path stopping is not judged. The first accepted ``smp_start`` word after a core
+reset, or after the path starts again, opens a block and closes none.
+
+Each misframed block sets EVENTS.MISFRAMED and adds one to FRAMING.COUNT at clock edge n + 2, where n is the edge that sampled
+the deciding word at the sample pins. FRAMING.COUNT wraps from 0xFFFF to 0. It is read-only and is cleared only by
+a core reset, so firmware takes the difference between two reads and loses no block to a clear in flight. A register-domain reset
+alone leaves both FRAMING and EVENTS.MISFRAMED as they are. A register read and a count that meet in the same few core cycles are
+in a free order: the read returns the count before or after.
+
+=========  ===========  =====  ===========  =====================================================================
+Address    Name         Type   Reset        Fields
+=========  ===========  =====  ===========  =====================================================================
+0x003      EVENTS       W1C    0x0          [8] MISFRAMED, added to the bits of release 1.0
+0x00B      FRAMING      RO     0x0          [15:0] COUNT of misframed blocks (wraps); [31:16] read 0
+=========  ===========  =====  ===========  =====================================================================
+
+In release 1.0, EVENTS[8] and the address 0x00B read zero, as every unmapped bit does.
+
 Decision output
 ---------------
 
