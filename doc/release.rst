@@ -1,8 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``rxeq`` is the commit tagged ``v1.0``. It hands the chip top one signed-off receive-equalizer slice at
-``QUAD_TERMS`` = 4, with its views and integration notes.
+Release 1.0 of ``rxeq`` is commit f3642f3 (full name f3642f3066ef24428a9a56e3451e172fb85fdaea), which the tag ``v1.0``
+also names where the tag is kept; a clone without tags finds the release by that commit. It hands the chip top one signed-off
+receive-equalizer slice at ``QUAD_TERMS`` = 4, with its views and integration notes.
 
 What is released
 ----------------
@@ -21,12 +22,12 @@ Integration notes           pins, clocks, supplies, notch, resets, framing and s
 Trunk plan                  one page, with the closure run's trunk report
 ==========================  ============================================================================================
 
-The commits from 1006f6c to ``v1.0`` change documents, run records, comments and the CI script only. The synthesis script's
+The commits from 1006f6c to f3642f3 change documents, run records, comments and the CI script only. The synthesis script's
 comment changed at 5c53943; the synthesized netlist at that commit was compared with the one of the signed-off run and is
 byte-identical.
 
 The views are not committed. ``make handoff`` from a clean checkout builds them again, every stage and the sign-off included.
-Run at commit d070651, whose content is that of ``v1.0`` less the run records of this repeat, it gave SIGNOFF PASS with the
+Run at commit d070651, whose content is that of f3642f3 less the run records of this repeat, it gave SIGNOFF PASS with the
 record check passing against the closure run's figures, and a byte-identical layout, netlist and views, in 15 minutes on this
 machine. Every step runs at a pinned thread count, so the layout repeats.
 
@@ -69,6 +70,8 @@ Not checked
 
 * The DRC deck over all 280 windows; each sign-off samples 56.
 * Capture mode and test coverage.
-* 316 of 20,937 compare points between the layout and the RTL, which rest on random simulation.
+* The compare points between the layout and the RTL that rest on random simulation rather than proof: 316 of 20,937 in the
+  closure run at 1006f6c, 118 in the repeat at d070651, whose layout is byte-identical. The count varies between runs of the same layout, so it is quoted
+  with the run that gave it.
 * The IR drop with the chip's real connection to the M9 straps, and the point-fed case since the gradient banks' grid.
 * Any use of the views by a top: no top exists yet.

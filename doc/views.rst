@@ -196,5 +196,6 @@ Not checked:
 - The GDS against the abstract's pins, beyond its being a copy of the layout that the DEF came from.
 - The SPEF against an independent extraction. The comparison with the trunk report above uses the same extraction rules.
 - The netlist view against the RTL. Sign-off compared the layout's netlist with the synthesized one and the RTL, with
-  ``scan_en`` at 0, and 316 of 20,937 compare points against the RTL rest on random simulation rather than proof. The view was
+  ``scan_en`` at 0, and some compare points against the RTL rest on random simulation rather than proof (316 of 20,937 in
+  the closure run, 118 in the repeat at d070651; the count varies between runs). The view was
   compared with the flow's final netlist by instance names only.

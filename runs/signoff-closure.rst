@@ -120,6 +120,6 @@ What failed or went unchecked
   which the check does not judge. The new bank straps are covered by the router's whole-die check and by the DRC draws that
   ``runs/pdn-macro-grid.rst`` records, not by every window.
 * Power and IR rest on the specification's macro powers and on typical-only SRAM timing views, so they are estimates.
-* The RTL comparison rests on 20,000 random cycles for 316 of 20,937 compare points (the adaptation accumulators), as in the
-  earlier runs.
+* The RTL comparison rests on 20,000 random cycles for 316 of 20,937 compare points (the adaptation accumulators) in this
+  run. The count varies between runs of the same layout: the repeat at d070651 left 118.
 * No top-level timing, placement or routing against the views was run, since no top exists.
