@@ -132,7 +132,7 @@ model-test:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := model-test ci-bench gpl equiv ci-early ci-check-floorplan check-floorplan-bad ci-own
+CI_STEPS := model-test ci-bench gpl equiv ci-early ci-check-floorplan check-floorplan-bad ci-own ci-framing
 
 .PHONY: ci ci-bench ci-early ci-check-floorplan
 ci:

@@ -23,6 +23,12 @@ $(FRAMING)/design.json: $(HASHES)/framing_src.sha
 	@python3 eco/copy_design.py $(FRAMING_SRC) > $@.new
 	@mv $@.new $@
 
+# The release 1.1 configuration's lock, design and bench checks on the patched copy, and its model tests.
+.PHONY: ci-framing
+ci-framing: $(FRAMING)/design.json
+	OMP_NUM_THREADS=1 python3 -m pytest -q -p no:cacheprovider $(FRAMING_SRC)/model/test_model.py
+	signoff run signoff/$(TOP)_framing.toml --only lock,design,bench -j 4 --out build/signoff-ci-framing
+
 # SYNTHESIS OF THE PATCHED RTL
 # The same script as for release 1.0. The ECO takes the new registers' logic from this netlist, and sign-off compares the
 # layout with it.
@@ -30,9 +36,13 @@ FRAMING_SYNTH := $(FRAMING)/synth
 FRAMING_NETLIST := $(FRAMING_SYNTH)/$(TOP).v
 FRAMING_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FRAMING)/design.json"))["files"]))')
 
+# Only the content of the patched RTL and constraints decides whether it is due, not a new copy of the sources.
+$(HASHES)/framing_synth.sha: $(FRAMING)/design.json FORCE
+	$(call content_hash,$(FRAMING_RTL) $(FRAMING_SRC)/constraints/func.sdc tools/synth.tcl,QUAD_TERMS=$(QUAD_TERMS) $(SLOW_LIBS))
+
 .PHONY: framing-synth
 framing-synth: $(FRAMING_NETLIST)
-$(FRAMING_NETLIST): $(FRAMING)/design.json tools/synth.tcl
+$(FRAMING_NETLIST): $(HASHES)/framing_synth.sha
 	@echo "synthesis of the patched RTL (log in $(FRAMING)/synth.log)"
 	@rm -rf $(FRAMING_SYNTH)
 	@SYNTH_OUT=$(FRAMING_SYNTH) TOP=$(TOP) QUAD_TERMS=$(QUAD_TERMS) THREADS=$(THREADS) RTL_FILES="$(FRAMING_RTL)" \
@@ -103,6 +113,25 @@ framing-check-floorplan:
 framing-checks: $(FRAMING)/final.gds
 	@failed=0; \
 	for step in $(FRAMING_CHECKS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAILED $$step"; }; \
+	done; \
+	echo "$$failed failed"; \
+	test $$failed -eq 0
+
+# RELEASE 1.1 SIGN-OFF AND HAND-OFF
+# From an empty build folder: the 1.0 layout, the ECO on it, the sign-off command under the release bars on the ECO
+# configuration, every own check on the ECO layout, and the views of that layout with their checks. Every step runs even
+# after a failure, and the last line counts them. SIGNOFF_ARGS=--record renews the 1.1 rows of runs/signoff.csv.
+.PHONY: framing-handoff
+framing-handoff:
+	@rm -rf $(BUILD) $(FRAMING)
+	@$(MAKE) --no-print-directory final
+	@$(MAKE) --no-print-directory framing-final
+	@failed=0; \
+	echo "== signoff run --release"; \
+	signoff run signoff/$(TOP)_framing.toml --release $(SIGNOFF_ARGS) || { failed=$$((failed + 1)); echo "FAILED signoff run"; }; \
+	for step in framing-checks framing-views; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAILED $$step"; }; \
 	done; \
