@@ -206,6 +206,26 @@ lane combiner       64 decision words per block, the first marked by ``dec_start
                     therefore sees a fixed offset of two symbols.
 ==================  ==========================================================================================================
 
+Misframed blocks (release 1.1)
+------------------------------
+
+Release 1.1 counts the blocks whose framing disagrees with the 66-word block of the stream (interface specification, section
+"Misframed blocks (release 1.1)"). The lane splitter and each slice must agree on framing, so firmware watches the count:
+
+=========  ===========  =====  ======================================================================================
+Address    Name         Type   Use by firmware
+=========  ===========  =====  ======================================================================================
+0x003      EVENTS       W1C    [8] MISFRAMED: set on each misframed block; firmware may clear it by writing 1 and poll
+                               it as a flag
+0x00B      FRAMING      RO     [15:0] count of misframed blocks since the last core reset, wrapping at 16 bits
+=========  ===========  =====  ======================================================================================
+
+Firmware reads FRAMING periodically and takes the difference from its last read modulo 2^16, so no count is lost to a clear in
+flight. Each misframed block is counted once, and the count rises by one a core cycle at most (a start on every word), so firmware
+that must tell every count apart reads FRAMING at least every 65,536 core cycles (65 us) while the stream may be misframed. A register-domain reset leaves both
+fields; a core reset clears them. Release 1.1 changes nothing at the ports, in the pins, the clocks or the timing budgets of
+release 1.0.
+
 Scan
 ----
 
@@ -225,7 +245,8 @@ Chain  Clock     Flops  Output
 7      clk_reg   84     not inverted
 =====  ========  =====  ============
 
-The chains hold all 6,747 flops of the block, the two reset synchronizers included. Chains are stitched by location after
+The chains hold all 6,747 flops of the block, the two reset synchronizers included. In release 1.1 the 20 new registers join
+chain 3, which then holds 974 flops and stays not inverted, so the block holds 6,767. Chains are stitched by location after
 placement, so their lengths and polarities belong to this layout and must be read again from a new one.
 
 The chip drives the scan ports as follows:

@@ -230,3 +230,29 @@ Corners and targets
 Setup is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold at SS and FF. Setup uncertainty is 30 ps and hold 10 ps. Sample
 inputs have 350 ps of input delay, decisions 500 ps of output delay, and the register port 4.0 ns each way on clk_reg. SLVT cells
 are at most 25% of all cells.
+
+Release 1.1: misframed-block report
+-----------------------------------
+
+Release 1.0 equalizes a block of the wrong length without a word to firmware. Release 1.1 counts misframed blocks in a new
+read-only register FRAMING and sets EVENTS[8] for each, as the interface specification's section "Misframed blocks (release
+1.1)" states. Decisions, latency, throughput, ports, clocks and memories do not change. It is a late change to the signed-off
+layout, so it is made as an ECO and the 1.0 placement, pins, outline and clock tree stay.
+
+* The RTL, constraint, model and bench changes are patches in ``eco/framing/``. ``make`` applies them to a copy of the sources
+  in ``build/framing/src``, so every file of release 1.0 stays as it is and ``make`` still rebuilds the 1.0 layout exactly.
+* The sample path flags a misframed block one cycle after the deciding word is accepted (``u_input.misframed``), from the
+  path's running flag, the start flag and the last index. The index saturates at 127, so a long block reaches index 65 once
+  and is never counted twice. The core register block keeps the 16-bit count and the event.
+* The register read data keeps its 1.0 logic. Two answer flags, loaded with the held bus on the same edge as ``addr_core``,
+  mark the DECODE cycle of a read of FRAMING and of EVENTS, and the new bits are ORed in at the D pins of the read-data
+  register behind them. The SRAM read paths therefore keep their placed and repaired cells.
+* The ECO (``eco/framing.tcl``) runs on the 1.0 routed database. The 20 new registers take their logic cones from a synthesis
+  of the patched RTL, joined to the nets of the registers that feed them in the layout. They hang from a new leaf buffer, a
+  sibling of the ungated clk_core leaf nearest to them, and join chain 3 between two registers of that leaf. New cells are
+  placed with every start cell locked, setup and hold are repaired with the start cells still locked, and only the touched nets
+  are routed again before fill and the GDS.
+* The ECO's sign-off configuration (``signoff/rxeq_framing.toml``) includes the locked limits unchanged, freezes the 1.0
+  ports, pins, pin order, outline, placement and clock tree, and lists the new registers and the leaf buffer under
+  ``except``. Its goals: no start cell moved or removed, and at most 200 cells added, the patch's 156 own cells with room for
+  about two repair buffers a new register.

@@ -83,6 +83,8 @@ $(FRAMING)/final.gds: $(FRAMING)/eco.def
 	@$(call FRAMING_EXPORT,6_final,$(FRAMING)/final.def)
 	@cp $(FRAMING_RESULTS)/6_final.gds $@
 	@cp $(FRAMING_RESULTS)/6_final.v $(FRAMING)/final.v
+	@LAYOUT_DEF=$(FRAMING)/final.def LAYOUT_IMAGE=$(FRAMING)/final_eco.png QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) \
+	  openroad -exit eco/framing_image.tcl > $(FRAMING)/final_image.log 2>&1
 
 # OWN CHECKS ON THE ECO LAYOUT
 # The same scripts as for release 1.0, on the ECO's netlist, layout and database, with output folders of their own.
@@ -137,3 +139,14 @@ framing-handoff:
 	done; \
 	echo "$$failed failed"; \
 	test $$failed -eq 0
+
+# Worst slack at the ECO's endpoints at the slow and the fast corner, for the run record.
+.PHONY: framing-slack
+framing-slack: $(FRAMING)/final.gds
+	@for corner in SS FF; do \
+	  LAYOUT_ODB=$(FRAMING_RESULTS)/6_final.odb CORNER=$$corner CORNER_LIBS="$(call corner_libs,$$corner)" \
+	    RXEQ_SDC=$(RXEQ_HOME)/$(FRAMING_SRC)/constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PLACE_ROUTE) -exit eco/framing_slack.tcl > $(FRAMING)/slack_$$corner.log 2>&1 \
+	    || { tail -20 $(FRAMING)/slack_$$corner.log; exit 1; }; \
+	  grep -h "^ECO endpoints" $(FRAMING)/slack_$$corner.log; \
+	done

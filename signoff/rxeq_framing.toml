@@ -78,8 +78,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_regs.framing*", "u_regs.framing_answer*", "u_regs.events_answer*", "u_regs.event_misframed*", "u_input.misframed*", "clkbuf_leaf_framing"]
 reason = "the misframed-block count, its answer flags and event, and the misframed pulse are new registers on a new leaf buffer of the ungated clk_core tree"
 
-# The ECO's own targets: no start cell moves or goes, and the cells that it adds are the patch's own 158 (20 registers,
-# 104 cells of their logic, 33 of the read-data cut and one leaf buffer) with room for about two repair buffers a new
+# The ECO's own targets: no start cell moves or goes, and the cells that it adds are the patch's own 156 (20 registers,
+# 102 cells of their logic, 33 of the read-data cut and one leaf buffer) with room for about two repair buffers a new
 # register.
 [[goal]]
 figure = "cells_moved"
