@@ -173,3 +173,45 @@ findings were fixed, and the closure sign-off run (``runs/signoff-closure.rst``)
      - The frozen die and notch are numbers in the flow settings, derived once in the plan; the floorplan check holds the
        layout to them.
      - floorplan check; sign-off goal on the die area
+
+Release 1.1 review
+------------------
+
+The plan's release 1.1 section (the misframed-block report, made as an ECO on the 1.0 layout) was reviewed by reading,
+against the requirements, the interface specification and the 1.0 RTL and ECO stage: ordinary operation, limits and mode
+changes, and the ECO's mechanics. The plan was changed for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The read data must change for 0x00B. Copying its whole fan-in cone from a fresh synthesis rebuilds every SRAM read
+       path (all seven banks and the read-latch mux), removes their placed and repaired cells, and leaves a histogram bank 1
+       read crossing about 170 um in one cycle through unbuffered cells.
+     - high
+     - The read data keeps its 1.0 logic; FRAMING and EVENTS[8] are ORed in at its D pins behind registered answer flags.
+     - ``runs/eco-framing.rst`` (cells added by group, none removed; SRAM read-path slack before and after); the 1.1
+       sign-off's equiv and rtl checks
+   * - E2
+     - New flops stitched next to a staging flop on another clock leaf fail FF hold (1.0 has +2.6 ps); 17 new clock pins on
+       one small leaf delay every sink on it (skew 76 of 80 ps); a cell goal equal to the synthesis delta forbids the hold
+       buffers.
+     - high
+     - The new registers hang from a new leaf buffer, a sibling on the ungated clk_core tree, and join chain 3 between two
+       registers of that sibling leaf; setup and hold are repaired with the start cells locked; the cell goal counts the
+       patch and its repair buffers.
+     - the 1.1 sign-off's slack and clocks checks, the trunk report and the scan shift simulation on the ECO layout, and
+       ``make framing-slack``, against 1.0 in ``runs/eco-framing.rst``
+   * - E3
+     - A write-clear of FRAMING loses blocks: the read captures 2, a short block closes 40 cycles later (3), and the
+       clearing write 90 cycles after the read sets 0.
+     - medium
+     - FRAMING is a read-only wrapping count, cleared only by a core reset; firmware takes differences.
+     - bench runs ``framing`` (misframed blocks between two reads, a write to FRAMING ignored) and ``framing_resets``
+       (a register-domain reset alone between misframed blocks)

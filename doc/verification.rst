@@ -212,3 +212,208 @@ What the bench does not check
 * The interface specification does not say how soon ``dec_valid`` falls after ``rst_core_n`` is asserted. The bench accepts
   decision words in flight for three clk_core edges after the pin falls, provided they are correct, and requires
   ``dec_valid`` low from then on.
+
+Release 1.1 runs
+----------------
+
+Release 1.1 counts misframed blocks in FRAMING and flags them in EVENTS.MISFRAMED, as the interface specification
+describes under "Misframed blocks (release 1.1)". The release 1.0 bench above stays as it is and still runs on the 1.0
+RTL. The 1.1 bench, model and vectors are patches in ``eco/framing/`` (``bench.patch`` for ``tb/`` and the bench runs in
+``design.json``, ``model.patch`` for ``model/`` and ``tests/cases/``), which ``make framing-src`` applies to the copy in
+``build/framing/src``. The bench was written from the specification alone. It judges the RTL change at the ports and
+registers, without reference to its source.
+
+Scoreboard in every run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The scoreboard keeps FRAMING.COUNT and EVENTS.MISFRAMED by the specification's rule. A block is open while the path
+runs. A start word that closes it with its last index below 65 counts it, and so does a word without a start that would
+take index 66. A core reset or a cleared SAMPLE_EN ends the block without a verdict. The count of the word sampled at
+edge n is placed at edge n + 2, and the bench logs that edge.
+
+Every run now ends with a read of FRAMING and of EVENTS, after the stream has drained. FRAMING[31:16] and EVENTS[31:9]
+must read 0. Release 1.0 runs that happen to send misframed blocks therefore expect them. Only ``stress`` does, with its
+150-word block, which must be counted exactly once. The ``resets`` run reads FRAMING as 0 after power-up and after a
+write of all ones, and its check of an unmapped address moved from 0x00B to 0x00C.
+
+A read of FRAMING and a count that meet are in a free order. The bench bounds the window from the port. It records the
+core cycle count at the clk_reg edge that accepted the access and at the clk_reg edge on which ``reg_ack`` rose, since
+the core must perform the read between the two. Any count placed in that window may or may not be in the value read.
+Outside the window the value must be exact. EVENTS.MISFRAMED is judged the same way.
+
+Vectors from the model
+~~~~~~~~~~~~~~~~~~~~~~
+
+``model/make_cases.py`` writes the scenario of each new run as a list of steps, ``framing_steps.hex`` and
+``framing_resets_steps.hex``, with the kept decision words of the scenario in ``framing_decisions.hex`` and
+``framing_resets_decisions.hex``. The steps are defined in the generator (``FRAMING_STEPS``, ``FRAMING_RESET_STEPS``),
+and every line carries the model's FRAMING.COUNT and EVENTS.MISFRAMED after its step:
+
+==========  =============================================================
+Bits        Field
+==========  =============================================================
+[43:40]     operation, its place in ``FRAMING_OPS``
+[39:20]     argument
+[19:4]      FRAMING.COUNT after the step
+[0]         EVENTS.MISFRAMED after the step
+==========  =============================================================
+
+The last line is an ``end`` step whose argument is the number of kept decision words, so that a cut file fails the run.
+Words take the samples of ``stream_samples.hex`` in order, whatever their own start flags. The operations are:
+
+* ``block`` n, a start word and n - 1 words without one. ``words`` n, words without a start. ``starts`` n, one-word
+  blocks back to back.
+* ``stop`` and ``run``, a CTRL write that clears or sets SAMPLE_EN while the stream pauses.
+* ``swap`` s, a swap request of set s (set 3 holds ``kernel_k0`` with its taps scaled by 3/4 and its quadratic terms
+  negated, the kernel of the ``swap`` run), after SWAP_BUSY has cleared.
+* ``core_reset``, a core reset with the stream paused after the last decision word has left. A FRAMING read is raised
+  while the pin is low and must complete after the reset with the step's count.
+* ``register_reset`` n, a register-domain reset alone with n one-word blocks sent while ``rst_reg_n`` is low. A FRAMING
+  read is raised as the pin rises, so that the first edge out of reset accepts it.
+* ``clear``, a write of 0xFF to EVENTS, which must leave MISFRAMED, then a write of 0x100.
+* ``write`` v, a write of v to FRAMING. ``read``, a read of FRAMING and EVENTS.
+* ``race`` n, n trials that each raise a FRAMING read and send one start word 0, 3, 6 and so on up to 3(n - 1)
+  clk_core cycles after ``reg_req`` rises.
+
+Before the DUT is judged, each run replays its steps through a scoreboard of its own and requires the file's count,
+event bit and kept decision words at every step. During the run the live scoreboard must agree with the file after
+every step, every decision word is compared with the scoreboard at its edge, and the number of decision words must
+match the ``end`` step. ``model/test_model.py`` checks the rule on short, exact, long and cut blocks, the W1C and wrap
+behaviour, and the steps' counts against a count taken from block lengths alone.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What it drives and checks
+   * - ``framing``
+     - FRAMING and EVENTS at reset, two exact blocks, then short blocks of 1, 2, 3, 10, 64 and 65 words, each closed by
+       the next start (six counted), and two exact blocks (not counted). CLEAR of MISFRAMED. Long blocks of 67, 100 and
+       200 words, each counted once at its 67th word and not again by the start that closes it. The 200-word block runs
+       on past index 127 with every word kept. Writes of 0 and 0xFFFFF to FRAMING change nothing. SAMPLE_EN cleared
+       30 words into a block and set again, with words dropped while it is clear and after it is set again, and
+       cleared at the last word of an exact block and of a 65-word block (neither judged) and after a counted
+       70-word block (counted once). A swap of set 3 taken by the start that closes a 40-word block, and of set 2
+       by the start that closes a counted 80-word block, with every decision word against the kernel in use. Twelve
+       reads that meet a count.
+       Reads between steps give the model's absolute count, so the difference of two reads is the number of misframed
+       blocks between them. Count 24 at the end.
+   * - ``framing_resets``
+     - Four words without a start before the first block, so the first accepted word is a start and closes nothing.
+       A core reset 30 words into a block after two counts: the FRAMING read held through the reset returns 0, and the
+       first start after the reset opens a block and closes none. A core reset after a counted 90-word block clears the
+       count. A register-domain reset alone with one count before it, three start words (three counts) sent while
+       ``rst_reg_n`` is low and two counts after it: FRAMING and MISFRAMED are kept, and the first access after
+       the reset returns the count. Last, a core reset and 65,535 start words back to back, which count to 0xFFFE, then one start word to 0xFFFF, one
+       more to 0x0000 with FRAMING[31:16] still 0 and two more to 0x0002, with a read after each.
+
+Reads that meet a count
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the twelve ``race`` trials of ``framing`` the read is accepted about five clk_core cycles after ``reg_req`` rises.
+The trials showed the window working on both sides:
+
+==========================  =========================================
+Start word after reg_req    Outcome
+==========================  =========================================
+0 cycles                    counted before the accepting edge, exact
+3 cycles                    in the window, read returned the new count
+6 to 30 cycles              in the window, read returned the old count
+33 cycles                   counted after reg_ack rose, exact
+==========================  =========================================
+
+Results
+~~~~~~~
+
+The figures below come from ``signoff run signoff/rxeq_framing.toml --only design,bench,coverage,mutants -j 4 --out
+build/framing-bench-mut`` on the patched copy (Verilator 5.046), and the second draw from the same command with
+``--seed 2 --out build/framing-bench-mut2``. All twelve runs pass, with 9.5 s of simulation together (the budget is
+40 s). The times vary with the load of the machine, and earlier runs of the same check gave up to 12.5 s.
+
+==================  ==========  ======================  ===================
+Run                 Result      Simulation time (s)     Misframed blocks
+==================  ==========  ======================  ===================
+``workload``        pass        0.82                    0
+``gap``             pass        0.17                    0
+``swap``            pass        0.45                    0
+``resets``          pass        0.18                    0
+``burst``           pass        0.20                    0
+``adapt``           pass        0.44                    0
+``hist``            pass        0.37                    0
+``saturation``      pass        0.18                    0
+``stress``          pass        0.31                    1
+``rounds``          pass        0.56                    0
+``framing``         pass        0.20                    24
+``framing_resets``  pass        5.60                    2
+==================  ==========  ======================  ===================
+
+The wrap of the count is tested. Its 65,539 start words take most of ``framing_resets``, because the equalizer runs on
+every accepted word.
+
+==============================  ===============================  ====================
+Check                           Result                           Bar
+==============================  ===============================  ====================
+coverage, lines                 99.2% (1055 of 1063)             90%
+coverage, branches              98.6% (416 of 422)               90%
+mutants, all modules            29 of 30 (96.7%), 2 equivalent   85%
+mutants, control logic          20 of 20 (100%)                  70%
+mutants, all modules, seed 2    26 of 30 (86.7%), 2 set aside    85%
+mutants, control logic, seed 2  17 of 20 (85%)                   70%
+==============================  ===============================  ====================
+
+The six uncovered points (``rxeq_adapt.sv`` line 148, ``rxeq_adapt_datapath.sv`` lines 122 and 124, ``rxeq_hist.sv``
+lines 205, 245 and 286) are the same six that ``signoff run signoff/rxeq.toml --only coverage`` leaves on release 1.0,
+so every line and branch that the patch adds is covered. The survivor of the default draw is the ``rxeq_gates.sv``
+line 43 mutant described under Mutants. The mutant report names ``framing`` as the run that caught five of them.
+
+The seed 2 draw is a review draw and not the sign-off's. Judged by the signal that each note names, its survivors are
+all in release 1.0 logic, and none touches FRAMING or EVENTS.MISFRAMED. They are listed here as weaknesses of the bench
+and have no test yet:
+
+* ``rxeq_hist.sv`` line 410, the bank select of a register-window write to histogram bank 0 inverted.
+* ``rxeq_hist.sv`` line 395, the bank select of the histogram write address inverted (control).
+* ``rxeq_pkg.sv`` line 85, the sign extension of one quadratic multiplicand in phase 1 of the north equalizer.
+* ``rxeq_adapt_datapath.sv`` line 93, one bit of a quadratic product in the adaptation datapath stuck at 0.
+* ``rxeq_sync.sv`` line 15, the reset of the acknowledge synchronizer lost.
+* ``rxeq_regs.sv`` line 334, BURST.LENGTH written by every core access whose address ends in 6, reads included
+  (control). A second read of BURST after a read would catch it.
+* ``rxeq_regs.sv`` line 189, the core's copy of the register address taken in every state of the access (control).
+
+``signoff run signoff/rxeq.toml --only design,bench --out build/bench10`` still passes all ten release 1.0 runs on the
+release 1.0 RTL. ``python3 -m pytest -q -p no:cacheprovider build/framing/src/model/test_model.py`` passes its 27 tests
+in 12 to 18 s, of which about 4 s regenerate the wrap scenario.
+
+Each new check was seen to fail on a bad input:
+
+======================================================  ==============================================================
+Bad input                                               What failed
+======================================================  ==============================================================
+model rule with ``index <= 65`` for a short block       three model tests, the generated files among them
+one count in ``framing_steps.hex`` lowered by one       ``test_framing_steps_from_block_lengths``
+``framing_steps.hex`` cut to 30 lines                   ``framing``: line 29 missing or malformed, and no end step
+``framing_decisions.hex`` cut to 1000 lines             ``framing``: 999 lines, the end step gives 1474
+scoreboard rule with ``index < 64`` for a short block   ``framing``: model and scoreboard disagree after step 9
+bench placing each count 40 edges late                  ``framing``: trial 0 read ``0000000d``, expected ``000c``
+scoreboard without the long-block rule                  ``stress``: FRAMING at the end of the run read 1, expected 0
+======================================================  ==============================================================
+
+The last two show that the window is exact outside a read and that the end-of-run check reaches the 1.0 runs.
+
+What the 1.1 runs do not check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The specification gives a free order for a read and a count "in the same few core cycles" without a number. The bench
+  takes the whole access, from the accepting clk_reg edge to the edge on which ``reg_ack`` rose, which is about 30
+  core cycles. A DUT that read the count late inside that window would pass.
+* A write of EVENTS.MISFRAMED that meets a count is not driven. The specification gives no order for it, and the
+  stream pauses for every CLEAR. EVENTS reads are judged with the same window as FRAMING, but no count was placed in
+  one.
+* CTRL writes and core resets are made with the stream paused, so the end of a block by a cleared SAMPLE_EN or a core
+  reset is not driven with words at the pins. The ``resets`` run has a core reset in mid-traffic, where the block it
+  cuts must stay uncounted.
+* A register-domain reset that cuts a FRAMING read in flight is not driven. The ``resets`` run cuts a read of CAPTURE.
+* A count that meets a core reset in the same few cycles is not driven.
