@@ -124,7 +124,8 @@ framing-checks: $(FRAMING)/final.gds
 # RELEASE 1.1 SIGN-OFF AND HAND-OFF
 # From an empty build folder: the 1.0 layout, the ECO on it, the sign-off command under the release bars on the ECO
 # configuration, every own check on the ECO layout, and the views of that layout with their checks. Every step runs even
-# after a failure, and the last line counts them. SIGNOFF_ARGS=--record renews the 1.1 rows of runs/signoff.csv.
+# after a failure, and the last line counts them. The sign-off command takes no --record under the release bars, so
+# make framing-record renews the 1.1 rows of runs/signoff.csv in a run of its own, on the layout built here.
 .PHONY: framing-handoff
 framing-handoff:
 	@rm -rf $(BUILD) $(FRAMING)
@@ -132,7 +133,7 @@ framing-handoff:
 	@$(MAKE) --no-print-directory framing-final
 	@failed=0; \
 	echo "== signoff run --release"; \
-	signoff run signoff/$(TOP)_framing.toml --release $(SIGNOFF_ARGS) || { failed=$$((failed + 1)); echo "FAILED signoff run"; }; \
+	signoff run signoff/$(TOP)_framing.toml --release || { failed=$$((failed + 1)); echo "FAILED signoff run"; }; \
 	for step in framing-checks framing-views; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAILED $$step"; }; \
@@ -150,3 +151,7 @@ framing-slack: $(FRAMING)/final.gds
 	    || { tail -20 $(FRAMING)/slack_$$corner.log; exit 1; }; \
 	  grep -h "^ECO endpoints" $(FRAMING)/slack_$$corner.log; \
 	done
+
+.PHONY: framing-record
+framing-record: $(FRAMING)/final.gds
+	signoff run signoff/$(TOP)_framing.toml --record

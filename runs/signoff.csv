@@ -15,3 +15,19 @@ rxeq,setup_slack_ns,0.043314
 rxeq,synth_cells,38913
 rxeq,timed_endpoints,28354
 rxeq,wire_length_um,361537
+rxeq_framing,bench_cycles,15740
+rxeq_framing,bench_decisions_per_kcycle,968
+rxeq_framing,bench_latency_cycles,10
+rxeq_framing,cell_area_um2,6619.7
+rxeq_framing,core_area_um2,25334.2
+rxeq_framing,die_area_um2,26041
+rxeq_framing,excepted_endpoints,332
+rxeq_framing,exceptions,26
+rxeq_framing,hold_slack_ns,0.002738
+rxeq_framing,max_delays_ns,1
+rxeq_framing,period_ns,1
+rxeq_framing,power_mw,39.0174
+rxeq_framing,setup_slack_ns,0.043314
+rxeq_framing,synth_cells,39047
+rxeq_framing,timed_endpoints,28434
+rxeq_framing,wire_length_um,363369
