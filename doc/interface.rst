@@ -106,15 +106,15 @@ Kernel store and kernel sets
 The kernel store holds eight sets of eight 256-bit words, address = 8 * set + phase. A word holds sixteen 16-bit slots, slot s in
 bits [16s+15:16s]:
 
-=======  ==============================================
-Slot     Content
-=======  ==============================================
-0 to 6   linear taps c0 to c6 (c2 is the cursor)
-7 to 10  quadratic coefficients g0 to g3
-11 to 13 unused, kept as written
-14       level L(2*phase): i = 2 * phase
-15       level L(2*phase + 1)
-=======  ==============================================
+========  ==============================================
+Slot      Content
+========  ==============================================
+0 to 6    linear taps c0 to c6 (c2 is the cursor)
+7 to 10   quadratic coefficients g0 to g3
+11 to 13  unused, kept as written
+14        level L(2*phase): i = 2 * phase
+15        level L(2*phase + 1)
+========  ==============================================
 
 Quadratic slots at q >= ``QUAD_TERMS`` are stored and not used. Set 0 is the active set, set 1 the working set that the adaptation
 engine and the histogram unit update, and sets 2 to 7 are saved sets.
@@ -233,7 +233,7 @@ With CTRL.ADAPT_EN = 1 the engine takes each full snapshot bank in turn, and run
    from entries 2s and 2s+1, computes y with the working kernel exactly as the equalizer does, and the error
    e = y - L1(d[j-1], d[j]) (11 bits). sgn = +1 if e > 0, -1 if e < 0, and 0 if e = 0. For each term it accumulates
    G_t += sgn * r_t, with regressors r_0..r_6 = x[j+2], x[j+1], x[j], x[j-1], x[j-2], x[j-3], x[j-4] and r_{7+q} = R_q. Each G_t
-   is 14 bits and cannot overflow (N <= 128 and |r| <= 32). Terms at q >= QUAD_TERMS, and term 11, are 0.
+   is 14 bits and cannot overflow (N <= 128 and \|r\| <= 32). Terms at q >= QUAD_TERMS, and term 11, are 0.
 3. At the end of each phase it writes the six gradient entries of the phase to gradient bank (ROUNDS.ADAPT mod 2, read at the
    start of the round), entry 8*k + u for pair u = 0..5, with G_{2u} in bits [13:0] and G_{2u+1} in bits [27:14]. Entries
    8*k + 6 and 8*k + 7 are not written. An abandoned round does not count, so the next round uses the same bank.

@@ -116,6 +116,13 @@ flop a scan flop in exactly one chain, and no chain ending on a synchronizer's f
 59.2% placed). ``make check-floorplan-bad`` runs it on ``tests/cases/floorplan_bad``, a small layout with a wrong outline, a
 rotated macro, a plain flop and misplaced pins, and passes only when the check fails.
 
+Release 1.1
+-----------
+
+``make framing-checks`` runs the same scripts on the ECO layout, with output folders of their own under ``build/framing/``:
+the trunk report and its bad case, the floorplan check (utilization from the patched netlist) and its bad case, and every
+own check of ``make own-checks`` with its bad copies. All passed in the release 1.1 run (``runs/eco-framing.rst``).
+
 What is not checked
 -------------------
 

@@ -69,3 +69,9 @@ Min is the earliest early arrival and max the latest late one, so the skew inclu
 the same layout is 28.1 ps. Skew has the least margin, 4 ps. Its latest sink is the clock pin of gradient bank 0, fed from a
 leaf buffer 10.3 um away across the bank's own supply straps, and its earliest an east-leg slicer flop. The taps are balanced
 by their mean arrivals, not by their extremes, so this is the figure to watch when the floorplan changes.
+
+Release 1.1 adds one leaf buffer, ``clkbuf_leaf_framing``, on the ungated tree: a sibling of the corner region's leaf
+``clkbuf_leaf_4_clk_tap_root_corner`` on the same parent net, clocking the 20 new registers. The trunk report on the ECO layout
+gives the same insertion (177.0 to 253.0 ps), skew (76.0 ps) and gate arrivals; the ungated region's latest sink moves from 223.8
+to 226.3 ps, the worst enable slack (kernel store gate) from +142.6 to +130.0 ps, and the gated share to 94.7% (6,331 of 6,683)
+(``runs/eco-framing.rst``).

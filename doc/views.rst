@@ -26,6 +26,10 @@ Parasitics        ``rxeq_SS.spef``,             ``extract_parasitics`` with the 
 Constraints       ``func.sdc``, ``shift.sdc``   Copies of the two modes' constraints
 ================  ============================  ======================================================================
 
+For release 1.1, ``make framing-views`` writes the same views of the ECO layout into ``build/framing/views/`` with the same
+scripts, the constraints being those of the patched copy, and runs the same checks on them (``eco/framing_views.mk``). The bad
+copies that show each check failing are made for release 1.0 only; the check scripts are the same.
+
 The scripts are ``flow/views.tcl`` (run by the router on the database), ``flow/check_abstract.tcl`` (openroad) and
 ``flow/check_timing_views.tcl`` (sta), with the rules in ``flow/views.mk``.
 

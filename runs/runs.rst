@@ -157,3 +157,34 @@ place-and-route tool's own timer on placement parasitics, ideal clocks before th
      - +2.6 (sign-off, FF)
      - 74 edges
      - 0
+   * - `signoff-closure <signoff-closure.rst>`_ (1.0 at HEAD, ``make signoff``: SIGNOFF PASS, record check passing,
+       byte-identical layout)
+     - e6196c9
+     - GDS, sign-off
+     - 44,178
+     - 6,601
+     - +43.3 (sign-off, SS)
+     - 0
+     - +2.6 (sign-off, FF)
+     - 74 edges
+     - 0
+   * - `eco-framing <eco-framing.rst>`_ (release 1.1 ECO on the 1.0 layout; ``--record`` run: SIGNOFF PASS)
+     - 4298c17
+     - ECO, GDS, sign-off, views
+     - 44,334
+     - 6,620
+     - +43.3 (sign-off, SS)
+     - 0
+     - +2.7 (sign-off, FF)
+     - 83 edges (incremental)
+     - 0
+   * - `eco-framing <eco-framing.rst>`_ (release 1.1, ``make framing-handoff`` under the release bars)
+     - 353c961
+     - ECO, GDS, sign-off, views
+     - 44,334
+     - 6,620
+     - +43.3 (sign-off, SS)
+     - 0
+     - +2.7 (sign-off, FF)
+     - 83 edges (incremental)
+     - 0
