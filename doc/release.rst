@@ -71,7 +71,72 @@ Not checked
 * The DRC deck over all 280 windows; each sign-off samples 56.
 * Capture mode and test coverage.
 * The compare points between the layout and the RTL that rest on random simulation rather than proof: 316 of 20,937 in the
-  closure run at 1006f6c, 118 in the repeat at d070651, whose layout is byte-identical. The count varies between runs of the same layout, so it is quoted
-  with the run that gave it.
+  closure run at 1006f6c, 118 in the repeat at d070651, whose layout is byte-identical. The count varies between runs of the
+  same layout, so it is quoted with the run that gave it.
 * The IR drop with the chip's real connection to the M9 straps, and the point-fed case since the gradient banks' grid.
 * Any use of the views by a top: no top exists yet.
+
+Release 1.1
+===========
+
+Release 1.1 adds the misframed-block report: FRAMING at 0x00B counts misframed blocks and EVENTS[8] flags them (interface
+specification, section "Misframed blocks (release 1.1)"; integration notes, "Misframed blocks (release 1.1)"). It is an ECO
+on the signed-off 1.0 layout, and release 1.0 stays buildable and signed off at the same commit.
+
+What is released
+----------------
+
+==========================  ============================================================================================
+Item                        Where it comes from
+==========================  ============================================================================================
+Release commit              the commit that adds this section, named by the commit after it
+Change                      patches in ``eco/framing/`` (RTL, constraints, model, bench), applied by ``make`` to a copy of
+                            the sources; every file of release 1.0 is unchanged
+Layout                      the 1.0 routed database, rebuilt from 1.0's own files, with the ECO of ``eco/framing.tcl``:
+                            156 cells added, none moved, removed or resized, 249 nets rerouted
+Sign-off                    SIGNOFF PASS under the release bars on ``signoff/rxeq_framing.toml``, 30 checks passed,
+                            the frozen table, the ECO's goals and the record among them, with every own check on the
+                            ECO layout passing: ``make framing-handoff`` in a clean clone at 353c961 (eco-framing run)
+Hand-off views              GDS, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, and the patched SDC of both
+                            modes, written by the same ``make framing-handoff`` from the ECO layout, all view checks
+                            passing
+Run record                  ``runs/eco-framing.rst``
+==========================  ============================================================================================
+
+``make signoff`` at e6196c9, whose 1.0 files are those of the release, still gave 1.0's SIGNOFF PASS with the record check
+passing against 1.0's figures, and a byte-identical 1.0 layout.
+
+Figures
+-------
+
+==========================================  ======================================  ======================================
+Figure                                      1.0 (signoff-closure)                   1.1 (eco-framing)
+==========================================  ======================================  ======================================
+Setup slack, func, SS                       +43.3 ps                                +43.3 ps
+Setup slack, shift, SS                      +670.5 ps                               +631.9 ps
+Hold slack, FF                              +2.6 ps                                 +2.7 ps
+clk_core insertion, skew (trunk report)     177.0 to 253.0 ps, 76.0 ps              177.0 to 253.0 ps, 76.0 ps
+Worst gate enable setup                     +142.6 ps                               +130.0 ps
+clk_core flops behind a gate                95.0%                                   94.7%
+Static IR drop, VDD / VSS                   0.89% / 0.90%                           0.89% / 0.90%
+Power on the workload                       38.95 mW (estimate)                     39.02 mW (estimate)
+Scan                                        6,747 flops in 8 chains                 6,767 flops in 8 chains
+Cells                                       44,178 placed                           44,334 placed
+Coverage, mutants                           99.2% lines, 98.5% branches; 29 of 30,  99.2% lines, 98.6% branches; 29 of 30,
+                                            20 of 20 control                        20 of 20 control
+==========================================  ======================================  ======================================
+
+Open items and what is not checked
+----------------------------------
+
+* The thin margins of 1.0 stand, unchanged by the ECO: hold at ``scan_in[0]`` (+2.7 ps) and the trunk report's skew
+  (76.0 of 80 ps).
+* The specification leaves the order of a FRAMING read and a count that meet "in the same few core cycles" free without a
+  number; the bench takes the whole register access as that window (verification note).
+* A clear of EVENTS.MISFRAMED that meets a count, a register-domain reset that cuts a FRAMING read, a count that meets a core
+  reset, and a cleared SAMPLE_EN or core reset with words at the pins are not driven by the bench.
+* DRC: 29 draws of the sampled deck covered 36 of the 37 windows that hold an ECO cell or a rerouted net, and 166 of the
+  280 windows in all; window (0, 6), crossed by one new net, was never drawn (run record).
+* As for 1.0: capture mode and test coverage, the RTL compare points that rest on random simulation (316 of 20,997 in the
+  1.1 record and release runs; the count varies between runs), the IR drop with the chip's real connection to the straps, and
+  any use of the views by a top.

@@ -12,37 +12,56 @@ notch's inner corner.
 *The routed block of the signoff-closure run: snapshot banks at the north edge, kernel store and gradient banks at the south
 edge of the corner region, histogram banks in the east leg, the notch (ADC back end and clock generator) in purple.*
 
+## Releases
+
+| Release | Commit | Run | State |
+|---|---|---|---|
+| 1.0 | f3642f3 (tag `v1.0` where tags are kept) | signoff-closure: `make handoff` at 1006f6c; repeated at d070651 and, as `make signoff`, at e6196c9 (byte-identical layout) | signed off |
+| 1.1, misframed-block report | the commit that adds its run record, named by the next commit | eco-framing: `make framing-handoff` at 353c961 | signed off: SIGNOFF PASS under the release bars (30 passed) |
+
+Release 1.1 is an ECO on the 1.0 layout. Its RTL, constraint, model and bench changes are patches in `eco/framing/`, applied
+to a copy of the sources. The RTL, bench, model, vectors, constraints and flow scripts of release 1.0 are unchanged since
+f3642f3; the Makefile only gains the 1.1 includes and CI step. `make signoff` at e6196c9, which has every 1.0 file of HEAD,
+still gave 1.0's SIGNOFF PASS with its record check passing. The sign-off
+is the machine's `signoff` command: `signoff/rxeq.toml` for 1.0 and `signoff/rxeq_framing.toml` for 1.1, both including the
+locked limits.
+
 ## Targets and results
 
-**Release 1.0 (tag `v1.0`) is signed off.** `make handoff` in a clean clone at commit 1006f6c rebuilt every stage from an
-empty build folder, gave SIGNOFF PASS (28 checks passed, none failed, the frozen outline among the goals) with every own check
-passing, and wrote the hand-off views, whose checks pass (`runs/signoff-closure.rst`). The figures below come from that run.
-The commits after 1006f6c up to `v1.0` change documents, run records, comments and the CI script only. `make handoff` at
-d070651, the release content, repeated the run: SIGNOFF PASS (29 passed, the record check among them) with a byte-identical
-layout and views. The sign-off is the machine's `signoff` command.
+Release 1.0 figures come from the signoff-closure run (`runs/signoff-closure.rst`), release 1.1 figures from the eco-framing
+runs (`runs/eco-framing.rst`).
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification) | Limit | 1.0 | 1.1 |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, 1.0 GHz | slack >= 0 | +43.3 ps (func), +671 ps (shift) | signoff-closure |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +2.6 ps (FF, both modes, at `scan_in[0]`) | signoff-closure |
-| Sample input delay 350 ps, decision output delay 500 ps, register port 4.0 ns | in the SDC | sign-off sdc and slack pass | signoff-closure |
-| Throughput | >= 960 decision words per 1000 cycles | 968 | signoff-closure, bench workload |
-| Sample pin to decision pin latency | <= 11 cycles | 10 | signoff-closure, bench workload |
-| clk_core insertion delay, SRAM clock pins included | <= 350 ps | 177.0 to 253.0 ps | signoff-closure, trunk report |
-| clk_core skew | <= 80 ps | 76.0 ps (trunk report, derates included); 28.1 ps by sign-off's path measure | signoff-closure |
-| Clock arrival at every regional gate | <= 140 ps | 30.5 to 31.2 ps | signoff-closure, trunk report |
-| Gate enables at each gate's own arrival | slack >= 0 | setup +142.6 ps, hold +346.2 ps (worst) | signoff-closure, trunk report |
-| clk_core flops behind a regional gate | >= 90% | 95.0% (6,331 of 6,663) | signoff-closure, trunk report |
-| Full scan | every flop in a chain | 6,747 of 6,747 flops in 8 chains; shift simulation passes | signoff-closure, own checks |
-| SLVT share of cells | <= 25% | 0.00% | signoff-closure, own checks |
-| Starting utilization | 54% | 54.0% of the L-shaped core, outline frozen at 197.64 x 131.76 um | signoff-closure, floorplan check |
-| Static IR drop per rail, fed at the M9 supply pins | <= 3% | VDD 0.89%, VSS 0.90% | signoff-closure |
-| DRC, LVS, routing | clean | pass, no marker beyond a stock block's | signoff-closure |
-| Size | about 50,000 cells (estimate) | 44,178 placed (38,913 synthesized) at QUAD_TERMS = 4, the nearest of 2 to 4 | quad-terms, signoff-closure |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, 1.0 GHz | slack >= 0 | +43.3 ps (func), +671 ps (shift) | +43.3 ps (func), +632 ps (shift) |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +2.6 ps (FF, both modes, at `scan_in[0]`) | +2.7 ps (FF, both modes, at `scan_in[0]`) |
+| Sample input delay 350 ps, decision output delay 500 ps, register port 4.0 ns | in the SDC | sign-off sdc and slack pass | sign-off sdc and slack pass |
+| Throughput | >= 960 decision words per 1000 cycles | 968 | 968 |
+| Sample pin to decision pin latency | <= 11 cycles | 10 | 10 |
+| clk_core insertion delay, SRAM clock pins included | <= 350 ps | 177.0 to 253.0 ps | 177.0 to 253.0 ps |
+| clk_core skew | <= 80 ps | 76.0 ps (trunk report, derates included); 28.1 ps by sign-off's path measure | 76.0 ps; 28.1 ps |
+| Clock arrival at every regional gate | <= 140 ps | 30.5 to 31.2 ps | 30.5 to 31.2 ps |
+| Gate enables at each gate's own arrival | slack >= 0 | setup +142.6 ps, hold +346.2 ps (worst) | setup +130.0 ps, hold +347.9 ps (worst) |
+| clk_core flops behind a regional gate | >= 90% | 95.0% (6,331 of 6,663) | 94.7% (6,331 of 6,683) |
+| Full scan | every flop in a chain | 6,747 of 6,747 flops in 8 chains; shift simulation passes | 6,767 of 6,767; shift simulation passes |
+| SLVT share of cells | <= 25% | 0.00% | 0.00% |
+| Starting utilization | 54% | 54.0% of the L-shaped core, outline frozen at 197.64 x 131.76 um | 54.1% (patched netlist), same outline |
+| Static IR drop per rail, fed at the M9 supply pins | <= 3% | VDD 0.89%, VSS 0.90% | VDD 0.89%, VSS 0.90% |
+| DRC, LVS, routing | clean | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's |
+| Size | about 50,000 cells (estimate) | 44,178 placed (38,913 synthesized) at QUAD_TERMS = 4, the nearest of 2 to 4 | 44,334 placed |
 
-Power on the bench's workload is 38.95 mW, of which 30.0 mW are the macros at the specification's figures; power and IR drop
-are estimates, since the macros have typical-only timing views and no power model. The corrected size estimate of the block is
-about 45,000 placed cells at QUAD_TERMS = 4 (design plan), against the first estimate of about 50,000.
+The 1.1 ECO's own targets, goals in `signoff/rxeq_framing.toml`:
+
+| Target | Limit | Measured |
+|---|---|---|
+| Start cells moved | 0 | 0 |
+| Start cells removed | 0 | 0 |
+| Cells added | <= 200 (the patch's 156 and repair buffers) | 156 (20 registers, 102 logic, 33 at the read-data cut, 1 leaf buffer) |
+| Ports, pins, pin order, outline, placement, clock tree against 1.0 | unchanged but the listed new registers and leaf buffer | frozen check passes; 249 nets rerouted |
+
+Power on the bench's workload is 38.95 mW (1.0) and 39.02 mW (1.1), of which about 30 mW are the macros at the
+specification's figures; power and IR drop are estimates, since the macros have typical-only timing views and no power model.
+The corrected size estimate of the block is about 45,000 placed cells at QUAD_TERMS = 4 (design plan).
 
 ## Layout of the repository
 
@@ -55,7 +74,8 @@ about 45,000 placed cells at QUAD_TERMS = 4 (design plan), against the first est
 | `tests/cases/` | vectors written by the model, a bad floorplan case |
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's SDC |
 | `flow/` | floorplan, pins, regions, macros, power grid, gates, scan, clock trunk, routing and view scripts for the OpenROAD flow |
-| `signoff/` | sign-off configuration, locked limits, the project's own checks |
+| `eco/` | release 1.1: the patches (`eco/framing/`), the ECO script on the 1.0 layout, its make include, picture and reports |
+| `signoff/` | sign-off configurations (`rxeq.toml` for 1.0, `rxeq_framing.toml` for 1.1), locked limits, the project's own checks |
 | `tools/` | the tool layer: synthesis script, tool names, wrappers and tool notes (`tools/README.rst`) |
 | `runs/` | run table, run records, `signoff.csv` |
 
@@ -73,29 +93,44 @@ Verilator, KLayout and the ASAP7 kit, and the synthesis, place-and-route, simula
 - `make handoff`: `make signoff`, then the views of that same layout and their checks. This one command builds the whole
   hand-off set from a clean checkout; it took 19 minutes on this machine (signoff-closure run).
 
+- `make framing-handoff`: release 1.1 from an empty build folder: the 1.0 layout, the ECO on it (`make framing-final`), the
+  sign-off under the release bars on `signoff/rxeq_framing.toml`, every own check on the ECO layout (`make framing-checks`)
+  and the ECO layout's views with their checks (`make framing-views`). `make framing-record` renews the 1.1 record. The
+  build, checks and views took 6 minutes and the sign-off about 12 on this machine (eco-framing runs).
+
 The test command is `make ci` (run by `.ci/run`, about 7 minutes on this machine): the model's tests, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its stage checks, equivalence of that netlist with
-the RTL, `signoff run --early`, the floorplan check and its bad case, and the own checks.
+the RTL, `signoff run --early`, the floorplan check and its bad case, the own checks, and for release 1.1 the patched
+model's tests and `signoff run --only lock,design,bench` on the patched copy.
 
 ## State
 
-Release 1.0 is described in `doc/release.rst`. RTL was frozen at commit 5723790 and changed once after that, at 2086ec0, for
-the hand-off review's full-scan finding (`doc/design_review.rst`, H1).
+Figures in this README come from the runs it names: 1.0 from signoff-closure (commit 1006f6c), 1.1 from eco-framing (commits
+4298c17 and 353c961). `doc/release.rst` describes both releases. RTL was frozen at commit 5723790 and changed once after that, at
+2086ec0, for the hand-off review's full-scan finding (`doc/design_review.rst`, H1). Release 1.1 changes RTL only through the
+patch `eco/framing/rtl.patch`.
 
-Closed: specification and reference model, full-size RTL, testbench (ten runs; coverage 99.2% of lines and 98.5% of branches;
-29 of 30 and 20 of 20 mutants caught), full scan, floorplan with the frozen outline, power grid, trunk, routing, ECO stage,
-GDS, hand-off views, integration notes, the whole sign-off in func and shift mode, and every target in the table above.
-`signoff/pending` has no row: nothing is pending.
+Closed: specification and reference model, full-size RTL, testbench (ten runs for 1.0 and twelve for 1.1; coverage 99.2% of
+lines and 98.6% of branches on 1.1; 29 of 30 and 20 of 20 mutants caught), full scan, floorplan with the frozen outline, power
+grid, trunk, routing, ECO stage, GDS, hand-off views, integration notes, the whole sign-off of 1.0 in func and shift mode, the
+misframed-block report as an ECO with its [frozen] table and goals, and every target in the tables above. `signoff/pending` has
+no row: nothing is pending.
 
 Open, and written down where they stand:
 
-- Size: 44,178 placed cells against the specification's estimate of about 50,000; QUAD_TERMS = 4 is the largest allowed value
-  and the design is not padded.
-- Two margins are thin, though met: the trunk report's skew (76.0 of 80 ps, at gradient bank 0's clock pin) and hold at
-  `scan_in[0]` (+2.6 ps at FF). `runs/signoff-closure.rst` gives their causes.
+- Size: 44,178 placed cells (1.0) against the specification's estimate of about 50,000; QUAD_TERMS = 4 is the largest allowed
+  value and the design is not padded.
+- Two margins are thin, though met, and the ECO left both as they were: the trunk report's skew (76.0 of 80 ps, at gradient
+  bank 0's clock pin) and hold at `scan_in[0]` (+2.6 ps at FF in 1.0, +2.7 ps in 1.1). `runs/signoff-closure.rst` gives their
+  causes.
 - One mutant survivor stays, for behaviour the specification does not define (`doc/verification.rst`).
 - The bench swaps kernels at every second block boundary: one register access takes longer than a 66-cycle block.
 - The resolver and output registers keep hard placement regions through the flow, and the core register block sits above the
   kernel store rather than against the west edge.
-- Not checked: the DRC deck over every window (it samples 56 of 280), capture mode and test coverage, 316 of 20,937 RTL compare
-  points (random simulation, not proof), the point-fed IR case since the bank grid, and any top-level use of the views.
+- Release 1.1: the specification leaves the window in which a FRAMING read and a count are in a free order without a number,
+  and a few meetings of a count with a clear or a reset are not driven by the bench (`doc/verification.rst`).
+- Not checked: the DRC deck over every window (it samples 56 of 280). For 1.1, 29 draws covered 36 of the 37 windows that hold
+  the ECO; the last, crossed by one new net, was never drawn (`runs/eco-framing.rst`). Also not checked:
+  capture mode and test coverage, the RTL compare points that rest on random simulation (316 in the closure run and in the
+  1.1 record run, 118 in the repeat at d070651: the count varies between runs), the point-fed IR case since the bank grid,
+  and any top-level use of the views.
