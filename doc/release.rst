@@ -89,7 +89,9 @@ What is released
 ==========================  ============================================================================================
 Item                        Where it comes from
 ==========================  ============================================================================================
-Release commit              the commit that adds this section, named by the commit after it
+Release commit              3c843a4 (full name 3c843a499304877c16fb13bb159e65fc9c1b7222), also tagged ``v1.1`` where the
+                            tag is kept; its content differs from 353c961, the release run's, in documents and run
+                            records only
 Change                      patches in ``eco/framing/`` (RTL, constraints, model, bench), applied by ``make`` to a copy of
                             the sources; every file of release 1.0 is unchanged
 Layout                      the 1.0 routed database, rebuilt from 1.0's own files, with the ECO of ``eco/framing.tcl``:
