@@ -145,11 +145,11 @@ framing-handoff:
 .PHONY: framing-slack
 framing-slack: $(FRAMING)/final.gds
 	@for corner in SS FF; do \
-	  LAYOUT_ODB=$(FRAMING_RESULTS)/6_final.odb CORNER=$$corner CORNER_LIBS="$(call corner_libs,$$corner)" \
+	  LAYOUT_ODB=$(FRAMING_RESULTS)/6_final.odb CORNER=$${corner} CORNER_LIBS="$(call corner_libs,$${corner})" \
 	    RXEQ_SDC=$(RXEQ_HOME)/$(FRAMING_SRC)/constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(PLACE_ROUTE) -exit eco/framing_slack.tcl > $(FRAMING)/slack_$$corner.log 2>&1 \
-	    || { tail -20 $(FRAMING)/slack_$$corner.log; exit 1; }; \
-	  grep -h "^ECO endpoints" $(FRAMING)/slack_$$corner.log; \
+	    $(PLACE_ROUTE) -exit eco/framing_slack.tcl > $(FRAMING)/slack_$${corner}.log 2>&1 \
+	    || { tail -20 $(FRAMING)/slack_$${corner}.log; exit 1; }; \
+	  grep -h "^ECO endpoints" $(FRAMING)/slack_$${corner}.log; \
 	done
 
 .PHONY: framing-record
