@@ -172,8 +172,15 @@ reset, or after the path starts again, opens a block and closes none.
 Each misframed block sets EVENTS.MISFRAMED and adds one to FRAMING.COUNT at clock edge n + 2, where n is the edge that sampled
 the deciding word at the sample pins. FRAMING.COUNT wraps from 0xFFFF to 0. It is read-only and is cleared only by
 a core reset, so firmware takes the difference between two reads and loses no block to a clear in flight. A register-domain reset
-alone leaves both FRAMING and EVENTS.MISFRAMED as they are. A register read and a count that meet in the same few core cycles are
-in a free order: the read returns the count before or after.
+alone leaves both FRAMING and EVENTS.MISFRAMED as they are.
+
+A register access reaches the core through the request's two-stage synchronizer. Let edge c be the first clk_core edge after
+the clk_reg edge that accepts the access. A read of FRAMING or EVENTS returns the register as it stands after core edge c + 2,
+or after edge c + 3 where the synchronizer resolves a cycle late. Every count placed at edge c + 2 or earlier is therefore in
+the value read and every count from edge c + 4 on is not, while a count at edge c + 3 is in a free order with the read. A write
+to EVENTS takes effect at edge c + 3, or at c + 4 where the synchronizer resolves late. A count placed at the edge at which a
+write of EVENTS[8] takes effect leaves MISFRAMED set, because a new event wins over its clear. So a count at edge c + 4 or
+later always leaves MISFRAMED set, one at edge c + 2 or earlier is always cleared, and one at c + 3 may go either way.
 
 =========  ===========  =====  ===========  =====================================================================
 Address    Name         Type   Reset        Fields
