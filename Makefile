@@ -132,7 +132,7 @@ model-test:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := model-test ci-bench gpl equiv ci-early ci-check-floorplan check-floorplan-bad ci-own ci-framing
+CI_STEPS := model-test ci-bench gpl equiv ci-early ci-check-floorplan check-floorplan-bad ci-own ci-framing ci-grade
 
 .PHONY: ci ci-bench ci-early ci-check-floorplan
 ci:
@@ -169,6 +169,9 @@ include signoff/own.mk
 # RELEASE 1.1
 include eco/framing.mk
 include eco/framing_views.mk
+
+# RELEASE 1.2
+include grade/grade.mk
 
 # SIGN-OFF
 # Every stage is rebuilt from an empty build folder, then the sign-off command and the project's own checks run on the
