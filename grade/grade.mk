@@ -12,7 +12,7 @@ GRADE_MAKE := $(MAKE) --no-print-directory -C $(GRADE_SRC)
 GRADE_BUILD := $(GRADE_SRC)/build/$(TOP)
 
 $(HASHES)/grade_src.sha: $(FRAMING)/design.json FORCE
-	$(call content_hash,eco/copy_design.py $(GRADE_PATCHES) $(shell find $(GRADE_COPIED) -type f | sort) \
+	$(call content_hash,eco/copy_design.py grade/grade_design.py $(GRADE_PATCHES) $(shell find $(GRADE_COPIED) -type f | sort) \
 	  $(shell find $(FRAMING_SRC) -name __pycache__ -prune -o -type f -print | sort),)
 
 .PHONY: grade-src
@@ -26,6 +26,7 @@ $(GRADE)/design.json: $(HASHES)/grade_src.sha
 	@for patch in $(GRADE_PATCHES); do \
 	  patch -d $(GRADE_STAGE) -p1 -s --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
+	@python3 grade/grade_design.py $(GRADE_STAGE)/design.json
 	@rsync -a --delete --checksum --exclude /build/ $(GRADE_STAGE)/ $(GRADE_SRC)/
 	@rm -rf $(GRADE_STAGE)
 	@python3 eco/copy_design.py $(GRADE_SRC) > $@.new
