@@ -115,3 +115,14 @@ grade-classes-final: $(GRADE)/design.json
 	@LAYOUT_ODB=$(GRADE_RESULTS)/trunk/6_final.odb LAYOUT_SPEF=$(GRADE_RESULTS)/trunk/6_final.spef $(GRADE_CLASSES) \
 	  > $(GRADE)/classes_final.log 2>&1 || { tail -20 $(GRADE)/classes_final.log; exit 1; }
 	@sed -n '/^Endpoints under/,$$p' $(GRADE)/classes_final.log
+
+# Worst setup and hold, and hold from each scan input, at the slow and the fast corner, one corner a session.
+.PHONY: grade-margins
+grade-margins: $(GRADE)/design.json
+	@for corner in SS FF; do \
+	  LAYOUT_ODB=$(GRADE_RESULTS)/trunk/6_final.odb CORNER=$${corner} CORNER_LIBS="$(call corner_libs,$${corner})" \
+	    RXEQ_SDC=$(RXEQ_HOME)/$(GRADE_SRC)/constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PLACE_ROUTE) -threads $(THREADS) -exit grade/margins.tcl > $(GRADE)/margins_$${corner}.log 2>&1 \
+	    || { tail -20 $(GRADE)/margins_$${corner}.log; exit 1; }; \
+	  grep -h "^Margins" $(GRADE)/margins_$${corner}.log; \
+	done
