@@ -231,35 +231,52 @@ runs. A start word that closes it with its last index below 65 counts it, and so
 take index 66. A core reset or a cleared SAMPLE_EN ends the block without a verdict. The count of the word sampled at
 edge n is placed at edge n + 2, and the bench logs that edge.
 
-Every run now ends with a read of FRAMING and of EVENTS, after the stream has drained. FRAMING[31:16] and EVENTS[31:9]
+Every run ends with a read of FRAMING and of EVENTS, after the stream has drained. FRAMING[31:16] and EVENTS[31:9]
 must read 0. Release 1.0 runs that happen to send misframed blocks therefore expect them. Only ``stress`` does, with its
 150-word block, which must be counted exactly once. The ``resets`` run reads FRAMING as 0 after power-up and after a
 write of all ones, and its check of an unmapped address moved from 0x00B to 0x00C.
 
-A read of FRAMING and a count that meet are in a free order. The bench bounds the window from the port. It records the
-core cycle count at the clk_reg edge that accepted the access and at the clk_reg edge on which ``reg_ack`` rose, since
-the core must perform the read between the two. Any count placed in that window may or may not be in the value read.
-Outside the window the value must be exact. EVENTS.MISFRAMED is judged the same way.
+The read window
+~~~~~~~~~~~~~~~
+
+A read of FRAMING or EVENTS is judged exactly, outside one free edge. The bench numbers clk_core edges itself. Edge c of
+an access is the first clk_core edge after the clk_reg edge that accepts it, which the bench's port monitor finds from
+``reg_req``, ``reg_ack`` and ``rst_reg_n`` as the specification's register port protocol defines acceptance. Counts
+placed at edge c + 2 or earlier must be in the value read, counts from edge c + 4 on must not, and a count at edge c + 3
+may go either way. No run places clk_reg and clk_core edges at the same time, and the monitor fails the run if one
+does, because edge c would then be undefined.
+
+EVENTS.MISFRAMED is judged the same way, and the last write of EVENTS[8] is taken to act at edge c + 3 or c + 4 of its
+own access. A count on the edge at which the clear acts leaves MISFRAMED set. The bench allows every value that these
+choices give.
+
+To place a count on a chosen edge, the bench raises the access at a known falling clk_reg edge, computes edge c from
+the two clocks' phases before the request rises, and drives the deciding word so that it is sampled two edges before
+the target. After the access it checks that the monitor saw the same edge c and that the count fell where it was aimed.
 
 Vectors from the model
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``model/make_cases.py`` writes the scenario of each new run as a list of steps, ``framing_steps.hex`` and
-``framing_resets_steps.hex``, with the kept decision words of the scenario in ``framing_decisions.hex`` and
-``framing_resets_decisions.hex``. The steps are defined in the generator (``FRAMING_STEPS``, ``FRAMING_RESET_STEPS``),
-and every line carries the model's FRAMING.COUNT and EVENTS.MISFRAMED after its step:
+``model/make_cases.py`` writes the scenario of each step run as a list of steps, ``framing_steps.hex``,
+``framing_resets_steps.hex`` and ``framing_meetings_steps.hex``, with the kept decision words of each in the matching
+``_decisions.hex`` file. The steps are defined in the generator (``FRAMING_STEPS``, ``FRAMING_RESET_STEPS``,
+``FRAMING_MEETING_STEPS``), and every line carries the model's FRAMING.COUNT and flags after its step:
 
 ==========  =============================================================
 Bits        Field
 ==========  =============================================================
-[43:40]     operation, its place in ``FRAMING_OPS``
+[47:40]     operation, its place in ``FRAMING_OPS``
 [39:20]     argument
 [19:4]      FRAMING.COUNT after the step
 [0]         EVENTS.MISFRAMED after the step
+[1]         MISFRAMED may be either value
+[2]         COUNT may be one lower, because a stop may cut the word that counts
 ==========  =============================================================
 
 The last line is an ``end`` step whose argument is the number of kept decision words, so that a cut file fails the run.
-Words take the samples of ``stream_samples.hex`` in order, whatever their own start flags. The operations are:
+Words take the samples of ``stream_samples.hex`` in order, whatever their own start flags. The model holds the
+specification's edges of an access (``READ_EDGES``, ``EVENTS_WRITE_EDGES``) and gives the outcomes they allow
+(``read_includes_count``, ``clear_leaves_misframed``). The operations are:
 
 * ``block`` n, a start word and n - 1 words without one. ``words`` n, words without a start. ``starts`` n, one-word
   blocks back to back.
@@ -272,120 +289,187 @@ Words take the samples of ``stream_samples.hex`` in order, whatever their own st
   read is raised as the pin rises, so that the first edge out of reset accepts it.
 * ``clear``, a write of 0xFF to EVENTS, which must leave MISFRAMED, then a write of 0x100.
 * ``write`` v, a write of v to FRAMING. ``read``, a read of FRAMING and EVENTS.
-* ``race`` n, n trials that each raise a FRAMING read and send one start word 0, 3, 6 and so on up to 3(n - 1)
-  clk_core cycles after ``reg_req`` rises.
+* ``race`` n, n reads of FRAMING, trial t with the count of one start word at edge c + t - 3.
+* ``clear_race`` e, a write of 0x100 to EVENTS with the count of one start word at edge c + e, then a read of FRAMING and
+  EVENTS.
+* ``read_reset`` k, a FRAMING read whose ``rst_reg_n`` falls after clk_reg edge k of the access (0 is the accepting
+  edge), one start word while the pin is low, and a FRAMING read accepted by the first edge out of reset.
+* ``core_reset_live`` n, n start words, then a core reset while start words go on at the pins for 64 more core edges,
+  through the reset and its release. The first access after the reset reads FRAMING, raised so that its edge c is edge
+  4 after ``rst_core_n`` rises.
+* ``stop_live`` n, a block whose first n words reach the pins by edge c of a CTRL write that clears SAMPLE_EN, and 48
+  words of it after edge c. ``run_live``, a CTRL write that sets SAMPLE_EN with 48 words without a start at the pins
+  from edge c - 7.
+
+The specification gives the edge at which a write takes effect for EVENTS only. For a stop with words at the pins the
+model therefore writes the block as if every word to the end of the window were taken, and sets flag [2] where that
+changes the count. The bench finds from the decision words where the DUT stopped, requires every earlier word taken and
+every later one dropped, and then judges the count from the words taken. It carries the difference into the later
+lines of the file, and removes the cut words from the count of decision words.
 
 Before the DUT is judged, each run replays its steps through a scoreboard of its own and requires the file's count,
-event bit and kept decision words at every step. During the run the live scoreboard must agree with the file after
-every step, every decision word is compared with the scoreboard at its edge, and the number of decision words must
-match the ``end`` step. ``model/test_model.py`` checks the rule on short, exact, long and cut blocks, the W1C and wrap
-behaviour, and the steps' counts against a count taken from block lengths alone.
+flags and kept decision words at every step. During the run the live scoreboard must agree with the file after every
+step, every decision word is compared with the scoreboard at its edge, and the number of decision words must match the
+``end`` step. ``model/test_model.py`` checks the rule on short, exact, long and cut blocks, the W1C and wrap behaviour,
+the access edges, the steps' counts and flags against a count taken from block lengths alone, and the outcome of each
+meeting step.
 
 Runs
 ~~~~
 
+The sign-off allows twelve bench runs, and release 1.0 uses ten. The two step lists of the first 1.1 bench therefore
+share the ``framing`` run, with a core reset between them, and the meetings have a run of their own.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 18 82
 
    * - Run
      - What it drives and checks
    * - ``framing``
-     - FRAMING and EVENTS at reset, two exact blocks, then short blocks of 1, 2, 3, 10, 64 and 65 words, each closed by
-       the next start (six counted), and two exact blocks (not counted). CLEAR of MISFRAMED. Long blocks of 67, 100 and
-       200 words, each counted once at its 67th word and not again by the start that closes it. The 200-word block runs
-       on past index 127 with every word kept. Writes of 0 and 0xFFFFF to FRAMING change nothing. SAMPLE_EN cleared
-       30 words into a block and set again, with words dropped while it is clear and after it is set again, and
-       cleared at the last word of an exact block and of a 65-word block (neither judged) and after a counted
-       70-word block (counted once). A swap of set 3 taken by the start that closes a 40-word block, and of set 2
-       by the start that closes a counted 80-word block, with every decision word against the kernel in use. Twelve
-       reads that meet a count.
-       Reads between steps give the model's absolute count, so the difference of two reads is the number of misframed
-       blocks between them. Count 24 at the end.
-   * - ``framing_resets``
-     - Four words without a start before the first block, so the first accepted word is a start and closes nothing.
-       A core reset 30 words into a block after two counts: the FRAMING read held through the reset returns 0, and the
-       first start after the reset opens a block and closes none. A core reset after a counted 90-word block clears the
-       count. A register-domain reset alone with one count before it, three start words (three counts) sent while
-       ``rst_reg_n`` is low and two counts after it: FRAMING and MISFRAMED are kept, and the first access after
-       the reset returns the count. Last, a core reset and 65,535 start words back to back, which count to 0xFFFE, then one start word to 0xFFFF, one
-       more to 0x0000 with FRAMING[31:16] still 0 and two more to 0x0002, with a read after each.
+     - First the ``framing`` steps: FRAMING and EVENTS at reset, two exact blocks, then short blocks of 1, 2, 3, 10,
+       64 and 65 words, each closed by the next start (six counted), and two exact blocks (not counted). CLEAR of
+       MISFRAMED. Long blocks of 67, 100 and 200 words, each counted once at its 67th word and not again by the start
+       that closes it. The 200-word block runs on past index 127 with every word kept. Writes of 0 and 0xFFFFF to
+       FRAMING change nothing. SAMPLE_EN cleared 30 words into a block and set again, with words dropped while it is
+       clear and after it is set again, and cleared at the last word of an exact block and of a 65-word block (neither
+       judged) and after a counted 70-word block (counted once). A swap of set 3 taken by the start that closes a
+       40-word block, and of set 2 by the start that closes a counted 80-word block, with every decision word against
+       the kernel in use. Twelve reads with a count at edges c - 3 to c + 8. Count 24.
+       Then, after a core reset, the ``framing_resets`` steps: four words without a start before the first block, so
+       the first accepted word is a start and closes nothing. A core reset 30 words into a block after two counts,
+       whose held FRAMING read returns 0, and after which the first start opens a block and closes none. A core reset
+       after a counted 90-word block clears the count. A register-domain reset alone with one count before it, three
+       counts while ``rst_reg_n`` is low and two after it. Last, a core reset and 65,535 start words back to back,
+       which count to 0xFFFE, then one start word to 0xFFFF, one more to 0x0000 with FRAMING[31:16] still 0 and two
+       more to 0x0002, with a read after each.
+   * - ``framing_meetings``
+     - Six clears of MISFRAMED with a count at edges c + 1 to c + 6 of the EVENTS write. Six FRAMING reads cut by a
+       register-domain reset that falls after clk_reg edge 0 to 5 of the read, each with a count while the pin is low:
+       an answer that arrives before the reset acts is judged like any read, FRAMING and MISFRAMED are kept, and the
+       first access after the reset returns the count. SAMPLE_EN cleared while a block streams, with the block at its
+       10th word at edge c, at its 62nd to 65th word, so that the word which makes it long falls at edges c + 2 to c + 5,
+       and at its 70th word, after that word. Each is followed by SAMPLE_EN set again while words without a start
+       stream, and by a block that must open and close none. A core reset with start words at the pins on every core
+       edge around edge 4 after ``rst_core_n`` falls, through the reset and its release. The read accepted with edge c at
+       edge 4 after the release returns FRAMING and EVENTS as 0, BLOCKS and STATUS read 0, and no decision word
+       appears. The first start after a swap and SAMPLE_EN opens a block and closes none.
 
-Reads that meet a count
-~~~~~~~~~~~~~~~~~~~~~~~
+Outcomes of the meetings
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the twelve ``race`` trials of ``framing`` the read is accepted about five clk_core cycles after ``reg_req`` rises.
-The trials showed the window working on both sides:
+The DUT gave these outcomes in ``signoff run signoff/rxeq_framing.toml --only design,bench -j 4 --out build/so-bench``.
+Every one lies inside what the specification allows, and the bench fails the run on any other.
 
-==========================  =========================================
-Start word after reg_req    Outcome
-==========================  =========================================
-0 cycles                    counted before the accepting edge, exact
-3 cycles                    in the window, read returned the new count
-6 to 30 cycles              in the window, read returned the old count
-33 cycles                   counted after reg_ack rose, exact
-==========================  =========================================
+========================================  ==============================================================
+Meeting                                   Outcome
+========================================  ==============================================================
+FRAMING read, count at c - 3 to c + 2     in the value read
+FRAMING read, count at c + 3              free edge, the read returned the old count
+FRAMING read, count at c + 4 to c + 8     not in the value read
+EVENTS[8] clear, count at c + 1 or c + 2  MISFRAMED read 0
+EVENTS[8] clear, count at c + 3           MISFRAMED read 1 (free edge)
+EVENTS[8] clear, count at c + 4 to c + 6  MISFRAMED read 1
+register reset after edge 0 to 2          answer dropped, first access after the reset exact
+register reset after edge 3 to 5          answered before the reset acted, value exact
+SAMPLE_EN cleared                         first word dropped at edge c + 3 in all six trials
+long block, 67th word at c + 2            taken and counted
+long block, 67th word at c + 3 to c + 5   dropped, block not judged
+core reset with start words               FRAMING, EVENTS, BLOCKS and STATUS 0 after it
+========================================  ==============================================================
+
+Seed 2 survivors
+~~~~~~~~~~~~~~~~
+
+The seed 2 draw of the mutant check is a review draw and not the sign-off's. On the first 1.1 bench seven of its
+mutants in release 1.0 logic survived. We added a test for each where one follows from the specification:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - Mutant
+     - Result
+     - Test or reason
+   * - ``rxeq_hist.sv`` line 410, bank select of a window write to histogram bank 0 inverted
+     - caught by ``hist``
+     - entries written into both banks through the window are read back before HIST_EN is set
+   * - ``rxeq_hist.sv`` line 395, bank select of the histogram write address inverted (control)
+     - caught by ``hist``
+     - bank 1, which counting reaches after bank 0 fills, is read back (its 32 updates and every sixteenth entry)
+   * - ``rxeq_regs.sv`` line 334, BURST.LENGTH written by every access whose address ends in 6 (control)
+     - caught by ``burst``
+     - BURST is read again after a read of it and a read of 0x016 with 0xA5 on ``reg_wdata``
+   * - ``rxeq_pkg.sv`` line 85, one partial-product select of a quadratic term in phase 1 of one equalizer inverted
+     - survives
+     - ``stress`` now also runs its 16 blocks through the stress kernel with every quadratic coefficient bit inverted,
+       so each bit is seen at 0 and at 1 in every phase. No decision changed. The mutant moves y by a few codes in one
+       phase, and only a sample near a threshold shows it.
+   * - ``rxeq_adapt_datapath.sv`` line 93, bit 0 of one quadratic product in the adaptation datapath stuck at 0
+     - survives
+     - ``saturation`` now runs a second round over 16 blocks of random samples of the whole range, with the captured
+       word and its history at -32, 31 and both in turn, and compares gradient bank 1 with the scoreboard. No sum
+       changed. Bit 0 of a product moves the accumulator by one, which changes the error sign only where y lands
+       next to the level.
+   * - ``rxeq_sync.sv`` line 15, reset of the acknowledge synchronizer lost
+     - survives, no port effect
+     - The synchronizer samples the core's acknowledge on every clk_reg edge. The core lowers the acknowledge a few
+       clk_core cycles after the front end's reset clears the request, and the reset pin stays low for at least three
+       clk_reg cycles, so the synchronizer holds zeros before the front end leaves reset. The ``framing_meetings``
+       reads cut by a register reset at every clk_reg edge of the access pass with it.
+   * - ``rxeq_regs.sv`` line 189, the core's copy of the register address taken in every state (control)
+     - survives, no port effect
+     - The front end changes the held address only at an accepting edge. It accepts a new request only after it has
+       seen ``reg_req`` low and dropped ``reg_ack``, by which time the core has returned to idle. The other change is a
+       register reset, where the specification drops a read's answer and leaves a write in flight free. ``resets`` now
+       cuts a write of ADAPT by a register reset after each of five clk_reg edges and reads every other RW register
+       unchanged. Every write was performed before the reset acted.
 
 Results
 ~~~~~~~
 
 The figures below come from ``signoff run signoff/rxeq_framing.toml --only design,bench,coverage,mutants -j 4 --out
-build/framing-bench-mut`` on the patched copy (Verilator 5.046), and the second draw from the same command with
-``--seed 2 --out build/framing-bench-mut2``. All twelve runs pass, with 9.5 s of simulation together (the budget is
-40 s). The times vary with the load of the machine, and earlier runs of the same check gave up to 12.5 s.
+build/so-mut`` on the patched copy (Verilator 5.046), and the seed 2 draw from the same command with ``--seed 2 --out
+build/so-mut2``. The simulation times are those of ``signoff run signoff/rxeq_framing.toml --only design,bench -j 4
+--out build/so-bench``, where all twelve runs pass in 8.1 s of simulation together (the budget is 40 s). The times vary
+with the load of the machine.
 
-==================  ==========  ======================  ===================
-Run                 Result      Simulation time (s)     Misframed blocks
-==================  ==========  ======================  ===================
-``workload``        pass        0.82                    0
-``gap``             pass        0.17                    0
-``swap``            pass        0.45                    0
-``resets``          pass        0.18                    0
-``burst``           pass        0.20                    0
-``adapt``           pass        0.44                    0
-``hist``            pass        0.37                    0
-``saturation``      pass        0.18                    0
-``stress``          pass        0.31                    1
-``rounds``          pass        0.56                    0
-``framing``         pass        0.20                    24
-``framing_resets``  pass        5.60                    2
-==================  ==========  ======================  ===================
+======================  ==========  ======================  ===================
+Run                     Result      Simulation time (s)     FRAMING at the end
+======================  ==========  ======================  ===================
+``workload``            pass        0.49                    0
+``gap``                 pass        0.10                    0
+``swap``                pass        0.40                    0
+``resets``              pass        0.17                    0
+``burst``               pass        0.16                    0
+``adapt``               pass        0.36                    0
+``hist``                pass        0.33                    0
+``saturation``          pass        0.28                    0
+``stress``              pass        0.38                    1
+``rounds``              pass        0.47                    0
+``framing``             pass        4.74                    2
+``framing_meetings``    pass        0.24                    1
+======================  ==========  ======================  ===================
 
-The wrap of the count is tested. Its 65,539 start words take most of ``framing_resets``, because the equalizer runs on
-every accepted word.
+The wrap of the count takes most of ``framing``, because the equalizer runs on every accepted word.
 
 ==============================  ===============================  ====================
 Check                           Result                           Bar
 ==============================  ===============================  ====================
-coverage, lines                 99.2% (1055 of 1063)             90%
-coverage, branches              98.6% (416 of 422)               90%
+coverage, lines                 99.6% (1059 of 1063)             90%
+coverage, branches              99.3% (419 of 422)               90%
 mutants, all modules            29 of 30 (96.7%), 2 equivalent   85%
 mutants, control logic          20 of 20 (100%)                  70%
-mutants, all modules, seed 2    26 of 30 (86.7%), 2 set aside    85%
-mutants, control logic, seed 2  17 of 20 (85%)                   70%
+mutants, all modules, seed 2    27 of 30 (90%), 2 set aside      85%
+mutants, control logic, seed 2  19 of 20 (95%)                   70%
 ==============================  ===============================  ====================
 
-The six uncovered points (``rxeq_adapt.sv`` line 148, ``rxeq_adapt_datapath.sv`` lines 122 and 124, ``rxeq_hist.sv``
-lines 205, 245 and 286) are the same six that ``signoff run signoff/rxeq.toml --only coverage`` leaves on release 1.0,
-so every line and branch that the patch adds is covered. The survivor of the default draw is the ``rxeq_gates.sv``
-line 43 mutant described under Mutants. The mutant report names ``framing`` as the run that caught five of them.
+The uncovered points are ``rxeq_hist.sv`` lines 205 to 208, 245 and 286. The full-range round of ``saturation``
+covers the three adaptation points that release 1.0 left. The survivor of the default draw is the ``rxeq_gates.sv``
+line 43 mutant described under Mutants. The mutant report names ``framing_meetings`` as the run that caught five
+mutants of the default draw. On the first 1.1 bench the seed 2 draw gave 26 of 30 and 17 of 20.
 
-The seed 2 draw is a review draw and not the sign-off's. Judged by the signal that each note names, its survivors are
-all in release 1.0 logic, and none touches FRAMING or EVENTS.MISFRAMED. They are listed here as weaknesses of the bench
-and have no test yet:
-
-* ``rxeq_hist.sv`` line 410, the bank select of a register-window write to histogram bank 0 inverted.
-* ``rxeq_hist.sv`` line 395, the bank select of the histogram write address inverted (control).
-* ``rxeq_pkg.sv`` line 85, the sign extension of one quadratic multiplicand in phase 1 of the north equalizer.
-* ``rxeq_adapt_datapath.sv`` line 93, one bit of a quadratic product in the adaptation datapath stuck at 0.
-* ``rxeq_sync.sv`` line 15, the reset of the acknowledge synchronizer lost.
-* ``rxeq_regs.sv`` line 334, BURST.LENGTH written by every core access whose address ends in 6, reads included
-  (control). A second read of BURST after a read would catch it.
-* ``rxeq_regs.sv`` line 189, the core's copy of the register address taken in every state of the access (control).
-
-``signoff run signoff/rxeq.toml --only design,bench --out build/bench10`` still passes all ten release 1.0 runs on the
-release 1.0 RTL. ``python3 -m pytest -q -p no:cacheprovider build/framing/src/model/test_model.py`` passes its 27 tests
-in 12 to 18 s, of which about 4 s regenerate the wrap scenario.
+``python3 -m pytest -q -p no:cacheprovider build/framing/src/model/test_model.py`` passes its 30 tests in about 10 s.
 
 Each new check was seen to fail on a bad input:
 
@@ -397,23 +481,31 @@ one count in ``framing_steps.hex`` lowered by one       ``test_framing_steps_fro
 ``framing_steps.hex`` cut to 30 lines                   ``framing``: line 29 missing or malformed, and no end step
 ``framing_decisions.hex`` cut to 1000 lines             ``framing``: 999 lines, the end step gives 1474
 scoreboard rule with ``index < 64`` for a short block   ``framing``: model and scoreboard disagree after step 9
-bench placing each count 40 edges late                  ``framing``: trial 0 read ``0000000d``, expected ``000c``
 scoreboard without the long-block rule                  ``stress``: FRAMING at the end of the run read 1, expected 0
+read window one edge late (value through c + 3)         ``framing``: count at edge c + 3, read ``00000012``, expected
+                                                        ``0013``
+bench logging each count one edge early                 ``framing``: the same read, and "no count at edge" for every
+                                                        trial
+clear of EVENTS[8] taken at c + 4 or c + 5              ``framing_meetings``: clear with a count at c + 3, EVENTS read
+                                                        ``00000102``, expected MISFRAMED 0
 ======================================================  ==============================================================
 
-The last two show that the window is exact outside a read and that the end-of-run check reaches the 1.0 runs.
+The first six rows were seen on the first 1.1 bench. One bad input passed: a bench with a count delay of three edges
+throughout, which drives each word one edge early and logs its count one edge late. Its error moves the DUT's read
+from after c + 2 to the free edge, so the window cannot tell it apart from a DUT whose read stands after c + 3.
 
 What the 1.1 runs do not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The specification gives a free order for a read and a count "in the same few core cycles" without a number. The bench
-  takes the whole access, from the accepting clk_reg edge to the edge on which ``reg_ack`` rose, which is about 30
-  core cycles. A DUT that read the count late inside that window would pass.
-* A write of EVENTS.MISFRAMED that meets a count is not driven. The specification gives no order for it, and the
-  stream pauses for every CLEAR. EVENTS reads are judged with the same window as FRAMING, but no count was placed in
-  one.
-* CTRL writes and core resets are made with the stream paused, so the end of a block by a cleared SAMPLE_EN or a core
-  reset is not driven with words at the pins. The ``resets`` run has a core reset in mid-traffic, where the block it
-  cuts must stay uncounted.
-* A register-domain reset that cuts a FRAMING read in flight is not driven. The ``resets`` run cuts a read of CAPTURE.
-* A count that meets a core reset in the same few cycles is not driven.
+* The specification gives the edge at which a write takes effect for EVENTS alone. The bench finds the edge at which a
+  cleared SAMPLE_EN stops the path from the decision words and only requires it after edge c and before ``reg_ack``
+  rose. The DUT stopped at c + 3 in every trial.
+* The free edges were seen one way only: a read with a count at c + 3 returned the old count, and a clear with a count
+  at c + 3 left MISFRAMED set. The other outcome, which a late synchronizer would give, did not occur in simulation.
+* The register reset cuts reads and writes at each clk_reg edge of an access, but every write was performed before the
+  reset acted, so a write that is not performed was never seen.
+* Reads across the edge at which a core reset acts are not driven. A count at edges 2 to 6 after ``rst_core_n`` falls
+  is only seen to be gone after the reset.
+* A start word that meets a CTRL write setting SAMPLE_EN is not driven. Only words without a start stream there.
+* The 1.1 bench judges ``reg_ack`` and ``reg_rdata`` from the fifth clk_reg edge after ``rst_reg_n`` falls, the first
+  edge that samples them after the reset acts. The 1.0 bench judges them from the sixth.

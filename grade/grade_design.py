@@ -1,4 +1,4 @@
-"""Sets the grade's clk_core period in the copy's design description, and runs the workload at that period."""
+"""Sets the grade's clk_core period in the copy's design description, which every bench run then takes."""
 import json
 import sys
 
@@ -12,12 +12,6 @@ if len(core) != 1:
     sys.exit(f"{path}: no single clk_core clock")
 core[0]["period_ns"] = PERIOD_NS
 core[0]["target_ns"] = PERIOD_NS
-
-bench = design["bench"]
-workload = [index for index, args in enumerate(bench["plusargs"]) if "+test=workload" in args.split()]
-if len(workload) != 1:
-    sys.exit(f"{path}: no single workload run")
-bench["plusargs"][workload[0]] += f" +period_ns={PERIOD_NS}"
 
 with open(path, "w") as out:
     json.dump(design, out, indent=2)
