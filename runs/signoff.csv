@@ -18,19 +18,19 @@ rxeq,wire_length_um,361537
 rxeq_1100,bench_cycles,16583
 rxeq_1100,bench_decisions_per_kcycle,968
 rxeq_1100,bench_latency_cycles,10
-rxeq_1100,cell_area_um2,6782.12
+rxeq_1100,cell_area_um2,6680.41
 rxeq_1100,core_area_um2,25334.2
 rxeq_1100,die_area_um2,26041
 rxeq_1100,excepted_endpoints,332
 rxeq_1100,exceptions,26
-rxeq_1100,hold_slack_ns,0.00859
+rxeq_1100,hold_slack_ns,0.009353
 rxeq_1100,max_delays_ns,1.909
 rxeq_1100,period_ns,0.909
-rxeq_1100,power_mw,42.151
-rxeq_1100,setup_slack_ns,0.022144
-rxeq_1100,synth_cells,40058
+rxeq_1100,power_mw,42.1808
+rxeq_1100,setup_slack_ns,0.017323
+rxeq_1100,synth_cells,39967
 rxeq_1100,timed_endpoints,28434
-rxeq_1100,wire_length_um,378462
+rxeq_1100,wire_length_um,370668
 rxeq_framing,bench_cycles,15740
 rxeq_framing,bench_decisions_per_kcycle,968
 rxeq_framing,bench_latency_cycles,10
