@@ -215,3 +215,47 @@ changes, and the ECO's mechanics. The plan was changed for each finding.
      - FRAMING is a read-only wrapping count, cleared only by a core reset; firmware takes differences.
      - bench runs ``framing`` (misframed blocks between two reads, a write to FRAMING ignored) and ``framing_resets``
        (a register-domain reset alone between misframed blocks)
+
+Release 1.2 review
+------------------
+
+The plan's release 1.2 section (the 1100 MHz grade on a new layout in the same slot) was read against the requirements, the
+interface specification and the 1.0 closure record, for its latency, its clock tree and the levers left for closure. The plan
+was changed for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The grade fixes a symbol latency of 10 cycles for the lane combiner, but the limits allowed 11. A spare pipeline stage
+       added to close the equalizer class would print 11, pass its goal and sign off, and the slice would be one word off
+       in the chip.
+     - high
+     - A symbol latency of exactly 10 cycles, as a goal with minimum and maximum 10. The grade's RTL is that of 1.1, and
+       the bench's cycle-exact checks stand as well.
+     - ``bench_latency_cycles`` goal of the grade's sign-off (10, ``runs/grade-signoff.rst``); bench run ``workload``,
+       which fails on any latency but 10
+   * - S2
+     - Useful skew is nearly spent. Arrivals of 177 to 253 ps use 76 of the 80 ps skew target, so a sink moves about 4 ps
+       before the skew fails. Delaying the sum registers by 48 ps or clocking the kernel store 48 ps early breaks skew or
+       moves the failure into the next stage.
+     - medium
+     - Useful skew is no lever unless the tree is first balanced tighter. The slack of the stages on either side of a
+       class is read before it is fixed, and the kernel store read is planned on placement, wires and the logic behind
+       the read data.
+     - ``runs/grade-placement.rst`` (each class with the slack of the stages ahead and behind, at placement and routed);
+       trunk report of the grade (skew 74.3 ps)
+   * - S3
+     - A tree made uniformly later within the 350 ps insertion target (launch at 350 ps) meets every clock target, yet the
+       worst gate enable goes to about -58 ps and a decision output keeps 29 ps for its flop and wire.
+     - medium
+     - The trunk keeps its 1.0 arrivals unless a report shows a reason, and the enable-launching flops and the port
+       registers take no useful skew.
+     - trunk report of the grade (each enable's slack at its own gate); the sign-off's port budgets and slack;
+       ``make grade-margins`` (decision outputs +97.4 ps at SS)

@@ -226,6 +226,30 @@ that must tell every count apart reads FRAMING at least every 65,536 core cycles
 fields; a core reset clears them. Release 1.1 changes nothing at the ports, in the pins, the clocks or the timing budgets of
 release 1.0.
 
+1100 MHz grade (release 1.2)
+----------------------------
+
+The grade drops into the slot of release 1.0. Its outline, ports, pin positions, pin order and supply straps are those of
+1.0, so its abstract has the same footprint, and the grade's sign-off holds the first four against the 1.0 layout. What
+changes for the chip top:
+
+==========================================================  ==================  =================  ================================
+Item                                                        Release 1.0         Release 1.2        Source
+==========================================================  ==================  =================  ================================
+clk_core in functional mode                                 1.0 GHz             1.1 GHz (909 ps)   grade's limits
+mean arrival at the clk_core port registers, SS             208.4 ps            210.1 ps           sign-off clock check
+mean arrival at the clk_core port registers, TT and FF      150.4 / 118.2 ps    151.6 / 119.1 ps   sign-off clock check
+spread of the port registers around their mean, SS          11.4 ps             14.5 ps            sign-off clock check
+mean arrival at the clk_reg port registers, SS              55.0 ps             57.0 ps            sign-off clock check
+power on the bench's workload                               38.95 mW            42.18 mW           sign-off power check
+==========================================================  ==================  =================  ================================
+
+The port budgets in picoseconds are those of 1.0 (350 ps on the samples, 500 ps on the decisions), so the top's own share of
+each path is 91 ps shorter. The top balances its clk_core tree to the grade's port arrival, 1.7 ps later at SS than 1.0's,
+and takes the grade's own timing models, netlist, SPEF and SDC from ``make grade-views``, which the same scripts write
+as those of 1.0. The register port, the scan port and shift mode are unchanged. A top that holds both grades must read the
+views of the one it places, since the models of the two differ in every arc.
+
 Scan
 ----
 

@@ -256,3 +256,46 @@ layout, so it is made as an ECO and the 1.0 placement, pins, outline and clock t
   ports, pins, pin order, outline, placement and clock tree, and lists the new registers and the leaf buffer under
   ``except``. Its goals: no start cell moved or removed, and at most 200 cells added, the patch's 156 own cells with room for
   about two repair buffers a new register.
+
+Release 1.2: 1100 MHz speed grade
+---------------------------------
+
+At 1.0 GHz a slice carries 8.0 GBd, and eight slices carry a lane's 54.8 GBd (53.125 GBd of symbols and the two warm-up words
+of every 66) with 17% to spare. At 1.1 GHz a slice carries 8.8 GBd, so seven slices carry a lane with 12% to spare. Release
+1.2 is that grade. Its function is that of release 1.1 in every cycle, on a new layout closed at a 909 ps clk_core period in
+the slot of release 1.0.
+
+* The sources are the patched copy of release 1.1 with the grade's own changes on top: the constraints at 909 ps
+  (``grade/constraints.patch``), the clock period in the design description (``grade/grade_design.py``) and synthesis for
+  area where the period allows (the tools' patch, ``tools/README.rst``). ``make`` copies them to ``build/grade/src`` and runs
+  release 1.0's Makefile and flow scripts there, so no file of 1.0 or 1.1 changes. The RTL, bench and latency are those of
+  1.1. A word's decision leaves 9 cycles after it, and a symbol's longest latency stays exactly 10 cycles, because the lane
+  combiner aligns the slices by it.
+* The outline, ports, pin positions and pin order are those of 1.0. The floorplan, macro places, power grid, trunk and
+  regional gates start as in 1.0, and a change to one needs a report that shows why. None was needed.
+* ``signoff/rxeq_1100.toml`` includes the grade's locked limits (clk_core 0.909 ns in func, a symbol latency of exactly 10,
+  SRAM power for IR of 4.4, 3.3 and 1.1 mW). Its ``[frozen]`` table holds ports, pins, pin order and outline to the 1.0
+  layout that the same run rebuilds. Placement and the clock tree are new, so they are not frozen.
+* Closure goes in order of cost, each fix at its cause: placement (macro consumers and the sums nearer their sources), wire
+  layer and width on long nets, drive strength and threshold voltage (SLVT allowed within 25% of cells), and last a
+  restructuring that keeps every cycle. The slack of the stages ahead of and behind a class is read before it is fixed.
+  Useful skew is no lever (76 of the 80 ps of skew were spent in 1.0), and the enable-launching flops and port registers
+  take none.
+
+Budgets at 909 ps, with the 30 ps setup uncertainty:
+
+==============================  ==================================================  =====================
+Budget                          Derivation                                          Value
+==============================  ==================================================  =====================
+register to register            909 - 30, less 5% OCV and the flop's setup          879 ps before derates
+gate enable                     909 - (253 - 31) - 30, less the ICG's setup         657 ps (748 at 1.0 GHz)
+decision output                 909 - 500 - 30, from the mean port arrival          379 ps for flop and wire
+sample input                    909 - 350 - 30, to the mean port arrival            529 ps for wire and setup
+==============================  ==================================================  =====================
+
+The enable window uses 1.0's latest launching arrival (253 ps) and gate arrival (31 ps). Every path loses 91 ps against
+1.0. The 1.0 run's worst setup slack was +43 ps, so its equalizer sums and the kernel store read were expected to fail by
+about 50 ps, and any class under +91 ps in 1.0 with them. Synthesis at 909 ps meets the period by its own estimate, and the
+first placement failed by 37.4 ps on the equalizer sums alone, which the flow's own sizing closed. That netlist filled 54.6%
+of the outline, so the grade synthesizes with the area goal, which keeps 54.4% and leaves two endpoints 14.6 ps short at
+placement (``runs/grade-placement.rst``).

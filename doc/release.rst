@@ -133,12 +133,82 @@ Open items and what is not checked
 
 * The thin margins of 1.0 stand, unchanged by the ECO: hold at ``scan_in[0]`` (+2.7 ps) and the trunk report's skew
   (76.0 of 80 ps).
-* The specification leaves the order of a FRAMING read and a count that meet "in the same few core cycles" free without a
-  number; the bench takes the whole register access as that window (verification note).
-* A clear of EVENTS.MISFRAMED that meets a count, a register-domain reset that cuts a FRAMING read, a count that meets a core
-  reset, and a cleared SAMPLE_EN or core reset with words at the pins are not driven by the bench.
+* At the release the specification left the order of a FRAMING read and a count that meet "in the same few core cycles"
+  free without a number, and the bench took the whole register access as that window. The specification now gives the
+  window in core edges from the accepting edge (commit 65a791e), and the 1.1 bench judges reads and EVENTS clears at those
+  edges (6f0e06b).
+* At the release a clear of EVENTS.MISFRAMED that meets a count, a register-domain reset that cuts a FRAMING read, a count
+  that meets a core reset, and a cleared SAMPLE_EN or core reset with words at the pins were not driven by the bench. The
+  run ``framing_meetings`` drives them since 6f0e06b (verification note); the 1.1 layout is unchanged by it.
 * DRC: 29 draws of the sampled deck covered 36 of the 37 windows that hold an ECO cell or a rerouted net, and 166 of the
   280 windows in all; window (0, 6), crossed by one new net, was never drawn (run record).
 * As for 1.0: capture mode and test coverage, the RTL compare points that rest on random simulation (316 of 20,997 in the
   1.1 record and release runs; the count varies between runs), the IR drop with the chip's real connection to the straps, and
   any use of the views by a top.
+
+Release 1.2
+===========
+
+Release 1.2 is an 1100 MHz speed grade of release 1.1: the same function in every cycle, on a new layout from synthesis
+closed at a 909 ps clk_core period, in the slot of release 1.0 (same outline, ports, pin positions and pin order). Seven
+slices at 8.8 GBd carry a lane where eight at 8.0 GBd did. Releases 1.0 and 1.1 stay buildable and signed off at the same
+commit.
+
+What is released
+----------------
+
+==========================  ============================================================================================
+Item                        Where it comes from
+==========================  ============================================================================================
+Release commit              RELEASE12; its content differs from a283578, the release run's, in documents, run records and
+                            report scripts only
+Change                      the 1.1 copy with the grade's own changes: constraints at 909 ps (``grade/constraints.patch``),
+                            the period in the design description (``grade/grade_design.py``), synthesis with the area goal
+                            (``tools/grade_synth.patch``); RTL, bench and latency are those of 1.1
+Layout                      a new layout by release 1.0's flow and scripts, run in the grade's copy; no change to the
+                            floorplan, macros, power grid, trunk or gates was needed
+Sign-off                    SIGNOFF PASS under the release bars on ``signoff/rxeq_1100.toml``, 30 checks passed, the
+                            frozen table against the rebuilt 1.0 layout, the latency goal and the record among them,
+                            with every own check on the grade's layout passing: ``make grade-handoff`` in a clean clone
+                            at a283578 (grade-signoff run)
+Hand-off views              GDS, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, and the grade's SDC of both
+                            modes, written by the same ``make grade-handoff``, all view checks passing
+Run records                 ``runs/grade-placement.rst``, ``runs/grade-signoff.rst``
+==========================  ============================================================================================
+
+Figures
+-------
+
+==========================================  ======================================  ======================================
+Figure                                      1.0 (signoff-closure)                   1.2 (grade-signoff)
+==========================================  ======================================  ======================================
+clk_core period                             1000 ps                                 909 ps
+Setup slack, func, SS                       +43.3 ps                                +17.3 ps
+Setup slack, shift, SS                      +670.5 ps                               +679.2 ps
+Hold slack, FF                              +2.6 ps                                 +9.4 ps
+clk_core insertion, skew (trunk report)     177.0 to 253.0 ps, 76.0 ps              179.4 to 253.7 ps, 74.3 ps
+Worst gate enable setup                     +142.6 ps                               +74.9 ps
+clk_core flops behind a gate                95.0%                                   94.7%
+SLVT share                                  0.00%                                   0.00%
+Starting utilization                        54.0%                                   54.4%
+Static IR drop, VDD / VSS                   0.89% / 0.90%                           0.97% / 0.98%
+Power on the workload                       38.95 mW (estimate)                     42.18 mW at 1.1 GHz (estimate)
+Symbol latency                              10 cycles                               10 cycles (goal: exactly 10)
+Cells                                       44,178 placed                           45,084 placed
+==========================================  ======================================  ======================================
+
+At a283578, whose files of releases 1.0 and 1.1 are those released, ``make signoff`` (in a clean clone at 6f0e06b, with the
+same 1.0 and 1.1 files) gave 1.0's SIGNOFF PASS with its record check passing, and ``make framing-handoff`` gave 1.1's
+SIGNOFF PASS under the release bars with its record check and every own and view check passing. Both DEF files are
+byte-identical to the earlier builds, and both GDS files differ from them only in the time stamps of their records.
+
+Open items and what is not checked
+----------------------------------
+
+* The grade closed with the flow's own sizing (35.4% LVT against 23.3% in 1.0). The plan's other levers (placement,
+  wires, SLVT, restructuring) were not needed and not tried. The thinnest setup class is the east equalizer's adjacent
+  products into its stored sum (+17.3 ps at sign-off).
+* DRC: the draws listed in the run record; windows that no draw covered are not checked.
+* As for 1.0 and 1.1: capture mode and test coverage, the RTL compare points that rest on random simulation, the IR drop
+  with the chip's real connection to the straps, the SRAMs' typical-only timing and power, and any use of the views by a
+  top.

@@ -75,3 +75,40 @@ Release 1.1 adds one leaf buffer, ``clkbuf_leaf_framing``, on the ungated tree: 
 gives the same insertion (177.0 to 253.0 ps), skew (76.0 ps) and gate arrivals; the ungated region's latest sink moves from 223.8
 to 226.3 ps, the worst enable slack (kernel store gate) from +142.6 to +130.0 ps, and the gated share to 94.7% (6,331 of 6,683)
 (``runs/eco-framing.rst``).
+
+Release 1.2
+-----------
+
+The 1100 MHz grade builds its tree with the same trunk and balance scripts on its own placement. The balance target follows
+the latest tap, and came out at 234.6 ps against 230.2 ps in 1.0, so the trunk's shape, its gates and their arrivals are
+those of 1.0 within a few picoseconds. The trunk report of the grade's layout (``make grade-trunk-report``, SS with
+extracted parasitics, the layout of the grade-signoff run):
+
+=========  ======  ======  ========  ========  =========
+Region     Sinks   SRAMs   Min (ps)  Max (ps)  Skew (ps)
+=========  ======  ======  ========  ========  =========
+ungated    352     0       186.5     234.1     47.6
+north      615     0       195.9     244.0     48.0
+kstore     2,660   1       179.4     235.0     55.6
+hist       271     2       180.2     230.9     50.7
+east       1,338   0       184.3     231.8     47.5
+capture    156     2       193.2     251.9     58.7
+adapt      1,298   2       195.3     253.7     58.4
+all        6,690   7       179.4     253.7     74.3
+=========  ======  ======  ========  ========  =========
+
+==========================  ==================  =================  ================
+Gate                        Clock arrival (ps)  Enable setup (ps)  Enable hold (ps)
+==========================  ==================  =================  ================
+``u_gate_north``            31.1                +344.5             +344.3
+``u_gate_kstore``           31.0                +139.1             +363.4
+``u_gate_hist``             30.4                +182.2             +416.1
+``u_gate_east``             31.1                +289.6             +328.0
+``u_gate_capture``          31.1                +155.0             +452.4
+``u_gate_adapt``            30.7                +74.9              +401.7
+==========================  ==================  =================  ================
+
+At 909 ps the enable window shrinks by 91 ps. The worst enable (adaptation gate) keeps +74.9 ps, within the plan's window
+of 657 ps less the gate's setup. Skew is 74.3 ps, 1.7 ps less than in 1.0, and its latest sink is again gradient bank 0's
+clock pin (253.7 ps). The mean arrival over all sinks is 232.7 ps late and 188.9 ps early (231.0 and 187.5 ps in 1.0), and
+6,331 of 6,683 clk_core flops (94.7%) sit behind a regional gate.

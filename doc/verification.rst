@@ -509,3 +509,18 @@ What the 1.1 runs do not check
 * A start word that meets a CTRL write setting SAMPLE_EN is not driven. Only words without a start stream there.
 * The 1.1 bench judges ``reg_ack`` and ``reg_rdata`` from the fifth clk_reg edge after ``rst_reg_n`` falls, the first
   edge that samples them after the reset acts. The 1.0 bench judges them from the sixth.
+
+Release 1.2 runs
+----------------
+
+The 1100 MHz grade has the function of release 1.1 in every cycle, so its bench is the 1.1 bench unchanged, run on the
+grade's copy (``signoff/rxeq_1100.toml``). The grade's design description sets clk_core to 0.909 ns, and the sign-off
+passes that period to every run. The simulator rounds each half period to the bench's 1 ps precision, so clk_core runs at
+0.910 ns there, and the bench plans the edges of its meeting trials with the period that it sees between two clk_core
+edges. Planned from the nominal 0.909 ns, a read accepted 30 ns later landed one edge off, and the ``framing`` run failed
+with a bench error ("FRAMING read planned with edge c 17611, accepted with 17610") before that change.
+
+All twelve runs pass at 0.909 ns (``signoff run signoff/rxeq_1100.toml --only lock,design,bench -j 4``, commit
+``6f0e06b``). The workload run gives 968 decision words per 1000 cycles and a symbol latency of exactly 10 cycles, which
+the grade's goal requires. Its cycle count is 16,583, against 15,740 at 1.0 ns, because each register access of the
+workload takes more core cycles at the faster clock.

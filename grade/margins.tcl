@@ -18,6 +18,15 @@ foreach delay {max min} label {setup hold} {
     [get_full_name [get_property $path endpoint]]]
 }
 
+foreach label {"setup from smp_*" "setup to dec_*"} ports [list [get_ports smp_*] [get_ports dec_*]] {
+  set direction [expr {[string match "*from*" $label] ? "-from" : "-to"}]
+  set paths [find_timing_paths $direction $ports -path_delay max -sort_by_slack -group_path_count 1]
+  if {[llength $paths] == 0} { error "no timed path for $label" }
+  set path [lindex $paths 0]
+  puts [format "Margins %s, %s: %+.1f ps at %s" $::env(CORNER) $label [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+}
+
 foreach port [get_ports scan_in*] {
   set paths [find_timing_paths -from $port -path_delay min -sort_by_slack -group_path_count 1]
   if {[llength $paths] == 0} { error "no timed hold path from [get_full_name $port]" }

@@ -188,3 +188,74 @@ place-and-route tool's own timer on placement parasitics, ideal clocks before th
      - +2.7 (sign-off, FF)
      - 83 edges (incremental)
      - 0
+   * - `grade-placement <grade-placement.rst>`_ (run 1: 909 ps, flow constraints timing scan_en on clk_core only)
+     - 65a791e
+     - GDS
+     - 43,516 placed
+     - 6,477
+     - -6.2
+     - -17.4
+     - 18.3
+     - not read
+     - 0 (router)
+   * - `grade-placement <grade-placement.rst>`_ (run 2: scan_en timed on clk_reg too; ten failing classes)
+     - 6c584eb
+     - GDS
+     - 43,971 placed
+     - 6,518
+     - -37.4
+     - -1,136.9
+     - 18.2
+     - not kept
+     - 0 (router)
+   * - `grade-signoff <grade-signoff.rst>`_ (run 2's layout, ``make grade-record``: SIGNOFF PASS)
+     - 464a358
+     - GDS, sign-off
+     - 45,961
+     - 6,782
+     - +22.1 (sign-off, SS)
+     - 0
+     - +8.6 (sign-off, FF)
+     - not kept
+     - 0
+   * - `grade-placement <grade-placement.rst>`_ (run 2's layout, ``make grade-handoff``: SIGNOFF PASS, floorplan check
+       fails at 54.6% starting utilization)
+     - 6f0e06b
+     - GDS, sign-off, views
+     - 45,961
+     - 6,782
+     - +22.1 (sign-off, SS)
+     - 0
+     - +8.6 (sign-off, FF)
+     - not kept
+     - 0
+   * - `grade-placement <grade-placement.rst>`_ (synthesis at ``-effort max``, scratch copy)
+     - 6f0e06b
+     - GDS
+     - 43,366 placed
+     - 6,454
+     - -158.5
+     - -790.2
+     - 18.2
+     - not read
+     - 0 (router)
+   * - `grade-placement <grade-placement.rst>`_ (run 4: synthesis with the area goal)
+     - 0781553
+     - GDS
+     - 43,428 placed
+     - 6,455
+     - -14.6
+     - -19.9
+     - 18.2
+     - 85 edges
+     - 0 (router)
+   * - `grade-signoff <grade-signoff.rst>`_ (run 4's layout, ``make grade-record``: SIGNOFF PASS)
+     - 0781553
+     - GDS, sign-off
+     - 45,084
+     - 6,680
+     - +17.3 (sign-off, SS)
+     - 0
+     - +9.4 (sign-off, FF)
+     - 85 edges
+     - 0
