@@ -123,6 +123,15 @@ Release 1.1
 the trunk report and its bad case, the floorplan check (utilization from the patched netlist) and its bad case, and every
 own check of ``make own-checks`` with its bad copies. All passed in the release 1.1 run (``runs/eco-framing.rst``).
 
+Release 1.2
+-----------
+
+``make grade-checks`` runs release 1.0's own checks in the grade's copy on the grade's routed layout, netlist and database:
+the trunk report (each enable at its own gate's arrival, at 909 ps) and its bad case, the floorplan check and its bad case,
+and every own check of ``make own-checks`` with its bad copies. The floorplan check failed the first release run of the
+grade at 54.6% starting utilization; with synthesis for area the grade starts at 54.4%, and all checks passed in the
+release run (``runs/grade-signoff.rst``).
+
 What is not checked
 -------------------
 

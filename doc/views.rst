@@ -30,6 +30,10 @@ For release 1.1, ``make framing-views`` writes the same views of the ECO layout 
 scripts, the constraints being those of the patched copy, and runs the same checks on them (``eco/framing_views.mk``). The bad
 copies that show each check failing are made for release 1.0 only; the check scripts are the same.
 
+For release 1.2, ``make grade-views`` runs release 1.0's view rules in the grade's copy, so the views of the grade's layout
+are written into ``build/grade/src/build/rxeq/views/`` from the grade's constraints (clk_core at 909 ps), and the bad copies
+are made from them and fail as for 1.0. All passed in the grade's release run (``runs/grade-signoff.rst``).
+
 The scripts are ``flow/views.tcl`` (run by the router on the database), ``flow/check_abstract.tcl`` (openroad) and
 ``flow/check_timing_views.tcl`` (sta), with the rules in ``flow/views.mk``.
 

@@ -116,7 +116,7 @@ Verilator, KLayout and the ASAP7 kit, and the synthesis, place-and-route, simula
   `make grade-TARGET` (for example `make grade-place`, `make grade-final`, `make grade-trunk-report`), and `make
   grade-classes-place`, `make grade-classes-final` and `make grade-margins` give the reports of `runs/grade-placement.rst`.
 
-The test command is `make ci` (run by `.ci/run`, about 7 minutes on this machine): the model's tests, `signoff run --only
+The test command is `make ci` (run by `.ci/run`, about 11 minutes on this machine): the model's tests, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its stage checks, equivalence of that netlist with
 the RTL, `signoff run --early`, the floorplan check and its bad case, the own checks, and for release 1.1 the patched
 model's tests and `signoff run --only lock,design,bench` on the patched copy, and for release 1.2 the grade's flow through
