@@ -160,8 +160,9 @@ What is released
 ==========================  ============================================================================================
 Item                        Where it comes from
 ==========================  ============================================================================================
-Release commit              RELEASE12; its content differs from a283578, the release run's, in documents, run records and
-                            report scripts only
+Release commit              d93bb87 (full name d93bb8727d5280e1bf89058eeae37ec67a3deed0), also tagged ``v1.2`` where the
+                            tag is kept; its content differs from a283578, the release run's, in documents, run records,
+                            report scripts and the packages that CI installs only
 Change                      the 1.1 copy with the grade's own changes: constraints at 909 ps (``grade/constraints.patch``),
                             the period in the design description (``grade/grade_design.py``), synthesis with the area goal
                             (``tools/grade_synth.patch``); RTL, bench and latency are those of 1.1
