@@ -10,8 +10,8 @@ register bank and give the worst slack of the stage ahead of each class and of t
 Run 1: scan_en in the flow's constraints
 -----------------------------------------
 
-The first run (commit ``65a791e`` with the constraints patch of the 909 ps period only) reached the GDS with every
-functional endpoint met, but the flow's own timer read setup -391.0 ps (TNS -32.4 ns) in the ECO stage:
+The first run (the sources of ``6c584eb`` but for the flow constraints' fix below, on top of ``65a791e``) reached the GDS
+with every functional endpoint met, but the flow's own timer read setup -391.0 ps (TNS -32.4 ns) in the ECO stage:
 
 ::
 

@@ -188,8 +188,9 @@ place-and-route tool's own timer on placement parasitics, ideal clocks before th
      - +2.7 (sign-off, FF)
      - 83 edges (incremental)
      - 0
-   * - `grade-placement <grade-placement.rst>`_ (run 1: 909 ps, flow constraints timing scan_en on clk_core only)
-     - 65a791e
+   * - `grade-placement <grade-placement.rst>`_ (run 1: 909 ps, flow constraints timing scan_en on clk_core only;
+       the sources of 6c584eb without the flow constraints' fix)
+     - 65a791e + working tree
      - GDS
      - 43,516 placed
      - 6,477
