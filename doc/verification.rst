@@ -509,6 +509,9 @@ What the 1.1 runs do not check
 * A start word that meets a CTRL write setting SAMPLE_EN is not driven. Only words without a start stream there.
 * The 1.1 bench judges ``reg_ack`` and ``reg_rdata`` from the fifth clk_reg edge after ``rst_reg_n`` falls, the first
   edge that samples them after the reset acts. The 1.0 bench judges them from the sixth.
+* Read against the specification's section on resets (decision words may appear up to edge 3 after ``rst_core_n``
+  falls), the 1.0 bench appears to accept decision words up to edge 5. This was found by reading the bench and was not
+  run against a DUT that misbehaves there.
 
 Release 1.2 runs
 ----------------
