@@ -132,9 +132,36 @@ and every own check of ``make own-checks`` with its bad copies. The floorplan ch
 grade at 54.6% starting utilization; with synthesis for area the grade starts at 54.4%, and all checks passed in the
 release run (``runs/grade-signoff.rst``).
 
+Release 1.3
+-----------
+
+Release 1.3 adds spare-cell groups to the grade's routed layout. The spare flops have their data, scan input and scan enable
+tied and stay outside the chains, and every spare output is left open. When ``SPARE_PATTERN`` is set (``spare_g*`` for
+release 1.3), the own checks take the spare cells by instance name. It is empty by default, and releases 1.0 to 1.2 run
+their checks without it, exactly as before.
+
+* The floorplan check and the scan trace list the spare cells and spare flops apart and count the functional flops alone.
+  Any other scan flop outside a chain still fails.
+* The trunk report leaves the spare flops out of the gated share and lists each with its region, leaf net and clock
+  arrival. A spare flop without a clock fails. Spare flops on clk_core stay among the sinks for insertion delay and skew.
+* All three fail on a spare output that is on a net. The only exception is a tie cell whose net reaches spare inputs alone.
+
+The shift simulation is unchanged. It takes the chain lengths from the trace, and the spare flops are in no chain.
+
+``make spare-check-unchained-bad`` copies the 1.3 DEF and netlist (``SPARE_DEF``, ``SPARE_NETLIST``) and takes the middle
+flop of chain 3 off its chain: the next flop takes its scan input, and its own is left open. The target passes only when
+the floorplan check and the scan check both fail on the copy, and only with lines on that flop. ``make
+spare-check-driven-bad`` does the same with two copies, one in which a spare inverter drives the data input of a functional
+flop, and one in which a spare flop drives a spare NAND2 on a new net. Until the 1.3 layout is built, both targets have
+run only on a scratch copy of the 1.2 layout with three spare groups added.
+
 What is not checked
 -------------------
 
 * Capture mode and test coverage. The shift simulation proves only that every chain shifts, with its clocks and gates.
 * Other start states. The four-state run starts from unknown values alone and lasts under a microsecond.
 * Timing. Both simulations run without delays.
+* Spare cells are known by name only. A functional flop named like a spare, with its output open, would be left out of the
+  chains and the gated share unnoticed.
+* The trunk report's spare lines have no bad target, because the report reads a database rather than text. They were seen
+  to fail on scratch copies of the database with a spare output on a net and with a spare flop's clock removed.

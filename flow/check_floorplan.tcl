@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set failures {}
 proc fail {text} { lappend ::failures $text }
+source [file join [file dirname [info script]] spare_cells.tcl]
 proc um {value} { expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])} }
 
 # FLOW SETTINGS
@@ -308,12 +309,25 @@ for {set chain 0} {$chain < 8} {incr chain} {
   if {[string match *sync* $tail_name] && [string match *stage1* $tail_name]} { fail "chain $chain ends on the synchronizer stage $tail_name" }
   puts "scan chain $chain: $count flops on $expected"
 }
+set spare_cells 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master] && ![dict exists $in_chain [$inst getName]]} { fail "[$inst getName] is in no chain" }
+  set spare [is_spare $inst]
+  incr spare_cells $spare
+  if {[string match SDFH* $master] && ![dict exists $in_chain [$inst getName]]} {
+    if {$spare} { incr spare_flops } else { fail "[$inst getName] is in no chain" }
+  }
   if {[string match DFF* $master]} {
     fail "[$inst getName] is a flop without scan"
   }
+}
+
+# SPARE CELLS
+if {$spare_pattern ne ""} {
+  foreach fault [spare_faults $block] { fail $fault }
+  puts "spare cells ($spare_pattern): $spare_cells, $spare_flops of them scan flops outside the chains"
+  puts "functional flops in the chains: [dict size $in_chain]"
 }
 
 foreach failure $failures { puts "FAIL $failure" }

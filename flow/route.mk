@@ -62,7 +62,8 @@ $(BUILD)/final.gds: $(BUILD)/eco.def
 # TRUNK REPORT
 # The report reads the newest database from the tree onward at the slow corner; TRUNK_STAGE picks another.
 TRUNK_STAGE ?= $(basename $(notdir $(firstword $(shell ls -t $(foreach stage,4_cts 5_1_grt 5_route 6_final,$(ROUTE_RESULTS)/$(stage).odb) 2>/dev/null))))
-TRUNK_REPORT = LAYOUT_ODB=$(ROUTE_RESULTS)/$(TRUNK_STAGE).odb $(LAYOUT_ENV) $(PLACE_ROUTE) -exit flow/trunk_report.tcl
+TRUNK_REPORT = LAYOUT_ODB=$(ROUTE_RESULTS)/$(TRUNK_STAGE).odb SPARE_PATTERN="$(SPARE_PATTERN)" SPARE_USED="$(SPARE_USED)" $(LAYOUT_ENV) $(PLACE_ROUTE) \
+  -exit flow/trunk_report.tcl
 
 .PHONY: trunk-report trunk-report-bad
 trunk-report:

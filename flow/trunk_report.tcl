@@ -1,6 +1,7 @@
 foreach lib $::env(SLOW_LIBS) { read_liberty $lib }
 read_db $::env(LAYOUT_ODB)
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 # LIMITS
 set insertion_limit [expr {[info exists ::env(TRUNK_INSERTION_LIMIT)] ? $::env(TRUNK_INSERTION_LIMIT) : 350.0}]
@@ -84,6 +85,7 @@ set sum_late 0.0
 set sink_count 0
 set flops 0
 set gated_flops 0
+set spare_regions {}
 set extremes {}
 dict for {region pins} $::sinks {
   set early {}
@@ -99,6 +101,8 @@ dict for {region pins} $::sinks {
     incr sink_count
     if {[[$inst getMaster] isBlock]} {
       incr macros
+    } elseif {[is_spare $inst]} {
+      dict set spare_regions [$inst getName] $region
     } else {
       incr flops
       if {$region ne "ungated"} { incr gated_flops }
@@ -141,6 +145,45 @@ set share [expr {100.0 * $gated_flops / $flops}]
 puts ""
 puts [format "  clk_core flops behind a regional gate: %d of %d, %.1f%% (limit %.0f%%)   %s" $gated_flops $flops $share $share_limit \
   [judge [expr {$share >= $share_limit}]]]
+
+# SPARE FLOPS
+# A spare flop on clk_reg is not among the trunk's sinks, so its clock is traced back to the port.
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { return "" }
+    set pin [expr {[string match "ICG*" [[$driver getMaster] getName]] ? "CLK" : [buffer_like [$driver getMaster]] ? "A" : ""}]
+    if {$pin eq ""} { return "" }
+    set net [[$driver findITerm $pin] getNet]
+  }
+  return ""
+}
+if {$spare_pattern ne ""} {
+  puts ""
+  puts [format "  %-24s %-10s %-40s %10s %10s   %s" "spare flop ($spare_pattern)" region "leaf net" "early (ps)" "late (ps)" result]
+  set spare_flops 0
+  foreach inst [$block getInsts] {
+    if {![is_spare $inst] || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    incr spare_flops
+    set name [$inst getName]
+    set leaf [[$inst findITerm CLK] getNet]
+    set root [expr {$leaf eq "NULL" ? "" : [clock_root $leaf]}]
+    if {$root eq ""} {
+      puts [format "  %-24s %-10s %-40s %10s %10s   %s" $name - [expr {$leaf eq "NULL" ? "none" : [$leaf getName]}] - - [judge 0]]
+      continue
+    }
+    set region [expr {[dict exists $spare_regions $name] ? [dict get $spare_regions $name] : $root}]
+    puts [format "  %-24s %-10s %-40s %10.1f %10.1f   %s" $name $region [$leaf getName] \
+      [get_property [get_pins $name/CLK] arrival_min_rise] [get_property [get_pins $name/CLK] arrival_max_rise] [judge 1]]
+  }
+  foreach fault [spare_faults $block] {
+    judge 0
+    puts "  $fault   MISS"
+  }
+  puts "  $spare_flops spare flops are left out of the gated share; those on clk_core count in the sinks, insertion and skew above."
+}
 
 puts ""
 if {$failures} {

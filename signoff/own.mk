@@ -7,7 +7,7 @@ GATE_SIM := tools/gate_sim.sh
 
 # Gate-level simulation: the kit's cell models where they lie, and the project's SRAM models.
 OWN_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MACRO_NAMES="fakeram_256x64 fakeram7_64x28 fakeram7_64x256" TOP=rxeq \
-  SIMULATOR=$(SIMULATOR) SIM_THREADS=$(OWN_THREADS) GATE_SIM=$(GATE_SIM) \
+  SIMULATOR=$(SIMULATOR) SIM_THREADS=$(OWN_THREADS) GATE_SIM=$(GATE_SIM) SPARE_PATTERN="$(SPARE_PATTERN)" SPARE_USED="$(SPARE_USED)" \
   SIM_MODELS="$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v $(wildcard tb/models/*.v)"
 

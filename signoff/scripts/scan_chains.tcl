@@ -8,6 +8,7 @@ link_design $::env(TOP)
 set block [ord::get_db_block]
 set failures {}
 proc fail {text} { lappend ::failures [string map {\\ {}} $text] }
+source [file join [file dirname [info script]] .. .. flow spare_cells.tcl]
 
 # CELL KINDS
 # A path is followed through buffers and inverters and ends at any other cell.
@@ -85,14 +86,22 @@ proc clock_of {inst} {
 # SCAN FLOPS
 set scan_flops {}
 set plain_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} {
+  set flop [expr {[is_scan_flop $inst] || [regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]}]
+  if {$flop && [is_spare $inst]} {
+    lappend spare_flops $inst
+  } elseif {[is_scan_flop $inst]} {
     lappend scan_flops $inst
-  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} {
+  } elseif {$flop} {
     lappend plain_flops [$inst getName]
   }
 }
 puts "[llength $scan_flops] scan flops, [llength $plain_flops] plain flops outside the chains: [join $plain_flops {, }]"
+if {$spare_pattern ne ""} {
+  puts "Spare flops ($spare_pattern): [llength $spare_flops], kept out of the chains"
+  foreach fault [spare_faults $block] { fail $fault }
+}
 if {![llength $scan_flops]} { fail "the netlist has no scan flops" }
 
 # CHAINS

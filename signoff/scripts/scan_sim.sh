@@ -15,7 +15,7 @@ tclsh "$scripts/sim_netlist.tcl" "$netlist" "$out/netlist.v" || exit 1
 NETLIST=$out/netlist.v CHAINS_ARGS=$out/chains.args CHAINS_LIST=$out/chains.txt \
   openroad -no_init -threads 1 -exit "$scripts/scan_chains.tcl" > "$out/chains.log" 2>&1
 status=$?
-grep -E "^(Chain|FAIL|Scan chains|[0-9]+ scan flops)" "$out/chains.log"
+grep -E "^(Chain|FAIL|Scan chains|[0-9]+ scan flops|Spare flops)" "$out/chains.log"
 if [ $status -ne 0 ] || ! grep -q "^Scan chains traced" "$out/chains.log"; then
   grep -q "^FAIL" "$out/chains.log" || echo "FAIL: chain tracing stopped (see $out/chains.log)"
   exit 1
