@@ -107,9 +107,15 @@ $(BUILD)/place.def: $(BUILD)/gpl.def $(HASHES)/place.sha
 # CHECKS
 PLACED ?= $(BUILD)/place.def
 
+# Spare cells, by instance name, that the floorplan, scan and trunk checks keep out of the chains and the gated share.
+# It is empty for releases 1.0 to 1.2, which have none.
+SPARE_PATTERN ?=
+SPARE_USED ?=
+
 .PHONY: check-floorplan check-floorplan-bad early equiv
 check-floorplan: $(PLACED) $(NETLIST)
-	@LAYOUT_DEF=$(PLACED) LEGAL=$(if $(findstring gpl,$(notdir $(PLACED))),0,1) FLOW_CONFIG=flow/config.mk SYNTH_NETLIST=$(NETLIST) $(LAYOUT_ENV) openroad -exit flow/check_floorplan.tcl
+	@LAYOUT_DEF=$(PLACED) LEGAL=$(if $(findstring gpl,$(notdir $(PLACED))),0,1) FLOW_CONFIG=flow/config.mk SYNTH_NETLIST=$(NETLIST) \
+	  SPARE_PATTERN="$(SPARE_PATTERN)" SPARE_USED="$(SPARE_USED)" $(LAYOUT_ENV) openroad -exit flow/check_floorplan.tcl
 
 # The bad case must fail the check; the target passes only when it does.
 check-floorplan-bad:
@@ -132,7 +138,7 @@ model-test:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := model-test ci-bench gpl equiv ci-early ci-check-floorplan check-floorplan-bad ci-own ci-framing ci-grade
+CI_STEPS := model-test ci-bench gpl equiv ci-early ci-check-floorplan check-floorplan-bad ci-own ci-framing ci-grade ci-spares
 
 .PHONY: ci ci-bench ci-early ci-check-floorplan
 ci:
@@ -172,6 +178,10 @@ include eco/framing_views.mk
 
 # RELEASE 1.2
 include grade/grade.mk
+
+# RELEASE 1.3
+include spare/spare.mk
+include spare/checks.mk
 
 # SIGN-OFF
 # Every stage is rebuilt from an empty build folder, then the sign-off command and the project's own checks run on the

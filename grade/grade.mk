@@ -7,7 +7,7 @@ GRADE := build/grade
 GRADE_SRC := $(GRADE)/src
 GRADE_STAGE := $(GRADE)/stage
 GRADE_PATCHES := $(sort $(wildcard grade/*.patch)) tools/grade_synth.patch
-GRADE_COPIED := Makefile tools flow signoff eco grade
+GRADE_COPIED := Makefile tools flow signoff eco grade spare
 GRADE_MAKE := $(MAKE) --no-print-directory -C $(GRADE_SRC)
 GRADE_BUILD := $(GRADE_SRC)/build/$(TOP)
 

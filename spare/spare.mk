@@ -1,0 +1,143 @@
+# RELEASE 1.3: SPARE CELLS FOR METAL-ONLY CHANGES
+# The spare stage edits the routed layout of release 1.2 in the grade's copy of the sources, in a flow variant of its
+# own, so the 1.2 layout stays as it is. Run its targets there: make grade-spare-final, make grade-spare-report.
+SPARE := $(BUILD)/spare
+SPARE_VARIANT := spares
+SPARE_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(SPARE_VARIANT)
+SPARE_LOGS := $(FLOW_WORK)/logs/asap7/$(TOP)/$(SPARE_VARIANT)
+SPARE_FLOW = $(FLOW) DESIGN_CONFIG=$(RXEQ_HOME)/flow/route_config.mk FLOW_VARIANT=$(SPARE_VARIANT)
+SPARE_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+SPARE_EXPORT = LAYOUT_ODB=$(SPARE_RESULTS)/$(1).odb LAYOUT_DEF=$(2) $(PLACE_ROUTE) -exit flow/export.tcl \
+  > $(SPARE)/export.log 2>&1 || { tail -20 $(SPARE)/export.log; exit 1; }
+
+.PHONY: spare-plan spare-stage spare-final
+spare-plan: $(SPARE)/groups.tcl
+$(SPARE)/groups.tcl: $(BUILD)/final.gds spare/spare_plan.py
+	@mkdir -p $(SPARE)
+	@python3 spare/spare_plan.py plan $(BUILD)/final.def $(SPARE_LEFS) > $@.new || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# The stage reads the database that the 1.2 final stage reads, and writes 5_route.odb of its own variant.
+spare-stage: $(SPARE)/stage.def
+$(SPARE)/stage.def: $(SPARE)/groups.tcl spare/spares.tcl $(BUILD)/final.gds
+	@echo "spare cells on the 1.2 layout (log in $(SPARE)/stage.log)"
+	@rm -rf $(SPARE_RESULTS) $(SPARE_LOGS)
+	@mkdir -p $(SPARE_RESULTS) $(SPARE_LOGS)
+	@$(SPARE_FLOW) run RUN_SCRIPT=$(RXEQ_HOME)/spare/spares.tcl RUN_LOG_NAME_STEM=5_4_spares \
+	  SPARE_START=$(ROUTE_RESULTS)/5_route.odb SPARE_GROUPS=$(RXEQ_HOME)/$(SPARE)/groups.tcl \
+	  > $(SPARE)/stage.log 2>&1 || { tail -30 $(SPARE)/stage.log; exit 1; }
+	@grep -h "^Spare stage" $(SPARE_LOGS)/5_4_spares.log | tee $(SPARE)/stage.txt
+	@$(call SPARE_EXPORT,5_route,$@)
+
+spare-final: $(SPARE)/final.gds
+$(SPARE)/final.gds: $(SPARE)/stage.def
+	@echo "fill, final report and GDS of the spare layout (log in $(SPARE)/final.log)"
+	@$(SPARE_FLOW) do-finish do-gds > $(SPARE)/final.log 2>&1 || { tail -20 $(SPARE)/final.log; exit 1; }
+	@$(call SPARE_EXPORT,6_final,$(SPARE)/final.def)
+	@cp $(SPARE_RESULTS)/6_final.gds $@
+	@cp $(SPARE_RESULTS)/6_final.v $(SPARE)/final.v
+	@LAYOUT_DEF=$(SPARE)/final.def LAYOUT_IMAGE=$(SPARE)/final.png QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) \
+	  openroad -exit spare/image.tcl > $(SPARE)/final_image.log 2>&1
+
+# MARGINS
+# Worst setup and hold, and hold from each scan input, at the slow and the fast corner, one corner a session, on the
+# layout of release 1.2 and on the spare layout.
+.PHONY: spare-margins
+spare-margins: $(SPARE)/final.gds
+	@for layout in trunk $(SPARE_VARIANT); do for corner in SS FF; do \
+	  LAYOUT_ODB=$(FLOW_WORK)/results/asap7/$(TOP)/$${layout}/6_final.odb CORNER=$${corner} \
+	    CORNER_LIBS="$(call corner_libs,$${corner})" RXEQ_SDC=$(RXEQ_HOME)/constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PLACE_ROUTE) -threads $(THREADS) -exit grade/margins.tcl > $(SPARE)/margins_$${layout}_$${corner}.log 2>&1 \
+	    || { tail -20 $(SPARE)/margins_$${layout}_$${corner}.log; exit 1; }; \
+	  grep -h "^Margins" $(SPARE)/margins_$${layout}_$${corner}.log | sed "s/^Margins/Margins $${layout}/"; \
+	done; done
+
+# RUN RECORD
+# The stage's summary, the nets whose pins or wires differ from release 1.2, and the margins of both layouts.
+.PHONY: spare-record-data
+spare-record-data: $(SPARE)/final.gds
+	@cat $(SPARE)/stage.txt
+	@python3 spare/rerouted.py $(BUILD)/final.def $(SPARE)/final.def > $(SPARE)/rerouted.txt
+	@head -1 $(SPARE)/rerouted.txt
+	@$(MAKE) --no-print-directory spare-margins
+
+# RELEASE 1.3 FROM THE PROJECT ROOT
+# The own checks of release 1.2 on the spare layout, with the spare cells taken by name, then the spare report and the
+# bad cases of the spare rules. Every step runs even after a failure, and the last line counts them.
+SPARE_LAYOUT := build/$(TOP)/spare
+SPARE_FINAL_ARGS := PLACED=$(SPARE_LAYOUT)/final.def OWN_DEF=$(SPARE_LAYOUT)/final.def SCAN_NETLIST=$(SPARE_LAYOUT)/final.v \
+  XSIM_NETLIST=$(SPARE_LAYOUT)/final.v OWN=$(SPARE_LAYOUT)/ownchecks ROUTE_VARIANT=$(SPARE_VARIANT) TRUNK_STAGE=6_final \
+  SPARE_PATTERN='spare_g*'
+SPARE_CHECKS := trunk-report trunk-report-bad check-floorplan check-floorplan-bad own-checks
+
+.PHONY: spares-checks spares-views spares-record spares-handoff ci-spares
+SPARE_RULE_CHECKS := spare-check-unchained-bad spare-check-driven-bad spare-report spare-report-bad
+
+spares-checks: $(GRADE)/design.json
+	@failed=0; \
+	for step in $(SPARE_CHECKS); do \
+	  echo "== $$step"; \
+	  $(GRADE_MAKE) $$step $(SPARE_FINAL_ARGS) || { failed=$$((failed + 1)); echo "FAILED $$step"; }; \
+	done; \
+	for step in $(SPARE_RULE_CHECKS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAILED $$step"; }; \
+	done; \
+	echo "$$failed failed"; \
+	test $$failed -eq 0
+
+# The views of release 1.0's scripts, made from the spare layout in a views folder of its own.
+spares-views: $(GRADE)/design.json
+	@$(GRADE_MAKE) -o $(SPARE_LAYOUT)/final.gds views BUILD=$(SPARE_LAYOUT) ROUTE_VARIANT=$(SPARE_VARIANT)
+	@$(GRADE_MAKE) -o $(SPARE_LAYOUT)/final.gds views-check-bad BUILD=$(SPARE_LAYOUT) ROUTE_VARIANT=$(SPARE_VARIANT)
+
+# The sign-off command takes no --record under the release bars: the rows of runs/signoff.csv are renewed here.
+spares-record: $(GRADE)/design.json
+	@$(GRADE_MAKE) spare-final
+	signoff run signoff/$(TOP)_1100_spares.toml --record
+
+# From an empty build folder: the 1.2 layout and the spare stage on it, the sign-off under the release bars, the run
+# record's data, every own check and the views with their checks.
+spares-handoff:
+	@rm -rf $(BUILD) $(FRAMING) $(GRADE)
+	@mkdir -p build
+	@$(MAKE) --no-print-directory grade-spare-final
+	@failed=0; \
+	echo "== signoff run --release"; \
+	signoff run signoff/$(TOP)_1100_spares.toml --release || { failed=$$((failed + 1)); echo "FAILED signoff run"; }; \
+	for step in grade-spare-record-data spares-checks spares-views; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAILED $$step"; }; \
+	done; \
+	echo "$$failed failed"; \
+	test $$failed -eq 0
+
+ci-spares: $(GRADE)/design.json
+	signoff run signoff/$(TOP)_1100_spares.toml --only lock,design -j 4 --out build/signoff-ci-spares
+
+# METAL-ONLY TRIAL
+# A scratch copy of the spare layout in a flow variant of its own: one spare gate and one spare flop of group
+# TRIAL_GROUP rewired by metal alone, then the final report and the GDS. It is a record for the next metal-only change,
+# not a release.
+TRIAL := $(SPARE)/trial
+TRIAL_VARIANT := trial
+TRIAL_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(TRIAL_VARIANT)
+TRIAL_LOGS := $(FLOW_WORK)/logs/asap7/$(TOP)/$(TRIAL_VARIANT)
+TRIAL_FLOW = $(FLOW) DESIGN_CONFIG=$(RXEQ_HOME)/flow/route_config.mk FLOW_VARIANT=$(TRIAL_VARIANT)
+TRIAL_GROUP ?= 00
+
+.PHONY: spare-trial
+spare-trial: $(TRIAL)/final.gds
+$(TRIAL)/final.gds: $(SPARE)/final.gds spare/trial.tcl
+	@echo "metal-only trial on the spare layout (log in $(TRIAL)/trial.log)"
+	@rm -rf $(TRIAL_RESULTS) $(TRIAL_LOGS) $(TRIAL)
+	@mkdir -p $(TRIAL_RESULTS) $(TRIAL_LOGS) $(TRIAL)
+	@$(TRIAL_FLOW) run RUN_SCRIPT=$(RXEQ_HOME)/spare/trial.tcl RUN_LOG_NAME_STEM=6_trial \
+	  TRIAL_START=$(SPARE_RESULTS)/6_final.odb TRIAL_GROUP=$(TRIAL_GROUP) > $(TRIAL)/trial.log 2>&1 \
+	  || { tail -30 $(TRIAL)/trial.log; exit 1; }
+	@grep -h "^Trial" $(TRIAL_LOGS)/6_trial.log | tee $(TRIAL)/trial.txt
+	@$(TRIAL_FLOW) do-6_report do-gds > $(TRIAL)/final.log 2>&1 || { tail -20 $(TRIAL)/final.log; exit 1; }
+	@LAYOUT_ODB=$(TRIAL_RESULTS)/6_final.odb LAYOUT_DEF=$(TRIAL)/final.def $(PLACE_ROUTE) -exit flow/export.tcl \
+	  > $(TRIAL)/export.log 2>&1 || { tail -20 $(TRIAL)/export.log; exit 1; }
+	@cp $(TRIAL_RESULTS)/6_final.v $(TRIAL)/final.v
+	@cp $(TRIAL_RESULTS)/6_final.gds $@
