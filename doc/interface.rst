@@ -182,6 +182,10 @@ to EVENTS takes effect at edge c + 3, or at c + 4 where the synchronizer resolve
 write of EVENTS[8] takes effect leaves MISFRAMED set, because a new event wins over its clear. So a count at edge c + 4 or
 later always leaves MISFRAMED set, one at edge c + 2 or earlier is always cleared, and one at c + 3 may go either way.
 
+A write to CTRL takes effect at the same edge as a write to EVENTS, c + 3, or c + 4 where the synchronizer resolves late.
+An input word sampled at that edge or later is accepted or dropped under the new SAMPLE_EN, and every earlier word under
+the old one.
+
 =========  ===========  =====  ===========  =====================================================================
 Address    Name         Type   Reset        Fields
 =========  ===========  =====  ===========  =====================================================================

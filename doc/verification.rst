@@ -254,6 +254,42 @@ To place a count on a chosen edge, the bench raises the access at a known fallin
 the two clocks' phases before the request rises, and drives the deciding word so that it is sampled two edges before
 the target. After the access it checks that the monitor saw the same edge c and that the count fell where it was aimed.
 
+A write to CTRL takes effect at the same edges as a write to EVENTS, c + 3 or c + 4. A write that clears SAMPLE_EN
+must drop its first word at one of them, and one that sets it must take its first start word at one of them, with
+every earlier word under the old value.
+
+The simulator has no metastable state, and no run places a clk_reg edge on a clk_core edge, so the request
+synchronizer resolves the same way for every access of a run. Each access that meets a count or a word on its late
+edge shows which way: a FRAMING read with a count at c + 3, a clear of MISFRAMED with a count at c + 3, and a CTRL
+write with words at the pins. The bench fails the run when two of them disagree. This is the check that ties the
+count edge down. A bench that places and logs every count one edge late sees the DUT's reads and clears as late,
+which each window allows, while the CTRL write, which acts on sample words and not on counts, shows the
+synchronizer on time.
+
+Reset edges
+~~~~~~~~~~~
+
+The 1.1 bench judges both resets at the edges of the specification's section on resets. Edge 1 is the first rising
+edge of the domain's clock after the pin changes, and the state after edge 4 after the pin falls is the reset state
+until edge 4 after it rises. The monitors sample the ports on the rising edge, where a port shows the state after the
+edge before, so they count the edges of each pin themselves and judge every sample from edge 5 after the fall to edge
+4 after the rise:
+
+* ``dec_valid``, ``dec_start`` and ``dec_data`` must be 0 there. A decision word sampled up to edge 4 after
+  ``rst_core_n`` falls was launched by edge 3, and is compared with the scoreboard if it appears.
+* ``reg_ack`` and ``reg_rdata`` must be 0 there after ``rst_reg_n`` falls.
+* Words sampled at edges 1 to 3 after ``rst_core_n`` falls still enter the scoreboard, and their counts stay in the
+  read window up to edge 3. The scoreboard takes the core reset at edge 4, and a count on that edge is lost.
+
+A FRAMING read that meets a core reset may be answered before the reset only with a value that stands after edge 3 or
+earlier, by the read window. Otherwise it is held. It must then not be answered before edge 4 after ``rst_core_n``
+rises, and it returns 0. A request that a register reset meets is either answered before the reset acts, and judged
+like any read, or accepted again by edge 4 after ``rst_reg_n`` rises, and judged with the edge c of that acceptance.
+
+The release 1.0 bench accepts decision words and register answers sampled up to edge 5 after their pin falls, one
+edge later than the specification. The first 1.1 bench judged register answers at the specification's edge, and
+decision words as the 1.0 bench did.
+
 Vectors from the model
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -270,7 +306,7 @@ Bits        Field
 [19:4]      FRAMING.COUNT after the step
 [0]         EVENTS.MISFRAMED after the step
 [1]         MISFRAMED may be either value
-[2]         COUNT may be one lower, because a stop may cut the word that counts
+[2]         COUNT may be one lower, because a CTRL write may act one edge later
 ==========  =============================================================
 
 The last line is an ``end`` step whose argument is the number of kept decision words, so that a cut file fails the run.
@@ -300,9 +336,15 @@ specification's edges of an access (``READ_EDGES``, ``EVENTS_WRITE_EDGES``) and 
 * ``stop_live`` n, a block whose first n words reach the pins by edge c of a CTRL write that clears SAMPLE_EN, and 48
   words of it after edge c. ``run_live``, a CTRL write that sets SAMPLE_EN with 48 words without a start at the pins
   from edge c - 7.
+* ``core_reset_read`` k, eight start words, then a core reset with start words at the pins for 40 more core edges, so
+  that a count falls on every edge. A FRAMING read is raised so that its edge c is edge k after ``rst_core_n`` falls.
+* ``read_reset_held`` k, a FRAMING read whose request stays high through a register reset, with 200 start words at the
+  pins around it. The pin falls after clk_reg edge k - 2 of the access, where edge 0 first samples ``reg_req`` high.
+* ``run_starts``, a CTRL write that sets SAMPLE_EN with 48 start words at the pins from edge c - 7. The file takes
+  the words from edge c + 3 and sets flag [2].
 
-The specification gives the edge at which a write takes effect for EVENTS only. For a stop with words at the pins the
-model therefore writes the block as if every word to the end of the window were taken, and sets flag [2] where that
+A CTRL write takes effect at edge c + 3 or c + 4. For a stop with words at the pins the model writes the block as if
+every word to the end of the window were taken, and sets flag [2] where that
 changes the count. The bench finds from the decision words where the DUT stopped, requires every earlier word taken and
 every later one dropped, and then judges the count from the words taken. It carries the difference into the later
 lines of the file, and removes the cut words from the count of decision words.
@@ -353,12 +395,18 @@ share the ``framing`` run, with a core reset between them, and the meetings have
        stream, and by a block that must open and close none. A core reset with start words at the pins on every core
        edge around edge 4 after ``rst_core_n`` falls, through the reset and its release. The read accepted with edge c at
        edge 4 after the release returns FRAMING and EVENTS as 0, BLOCKS and STATUS read 0, and no decision word
-       appears. The first start after a swap and SAMPLE_EN opens a block and closes none.
+       appears. The first start after a swap and SAMPLE_EN opens a block and closes none. Eight FRAMING reads with a
+       count at edges c - 3 to c + 4. Seven core resets, each with a start word on every core edge, whose edges 0 to 6
+       after ``rst_core_n`` falls are edge c of a FRAMING read. Six FRAMING reads with the request held high through a
+       register reset that falls two clk_reg edges before the accepting edge to three edges after it, with a count on
+       every core edge. SAMPLE_EN set with a start word on every core edge from c - 7, after an idle stop and after a
+       stop in mid-block. At the end, every access that met a count or a word on its late edge must show the
+       synchronizer resolving the same way.
 
 Outcomes of the meetings
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The DUT gave these outcomes in ``signoff run signoff/rxeq_framing.toml --only design,bench -j 4 --out build/so-bench``.
+The DUT gave these outcomes in ``signoff run signoff/rxeq_framing.toml --only bench -j 4 --out build/so-bench``.
 Every one lies inside what the specification allows, and the bench fails the run on any other.
 
 ========================================  ==============================================================
@@ -372,11 +420,17 @@ EVENTS[8] clear, count at c + 3           MISFRAMED read 1 (free edge)
 EVENTS[8] clear, count at c + 4 to c + 6  MISFRAMED read 1
 register reset after edge 0 to 2          answer dropped, first access after the reset exact
 register reset after edge 3 to 5          answered before the reset acted, value exact
-SAMPLE_EN cleared                         first word dropped at edge c + 3 in all six trials
+SAMPLE_EN cleared                         first word dropped at edge c + 3 in all seven trials
+SAMPLE_EN set, start word on every edge   first word taken at edge c + 3 in both trials
 long block, 67th word at c + 2            taken and counted
 long block, 67th word at c + 3 to c + 5   dropped, block not judged
 core reset with start words               FRAMING, EVENTS, BLOCKS and STATUS 0 after it
+core reset at edges 0 to 6 of a read      held in all seven, read 0 after the core left reset
+held read, register reset at edge -2, -1  accepted again at edge 4 after the reset, value exact
+held read, register reset at edge 0 to 3  answered before the reset acted, value exact
 ========================================  ==============================================================
+
+In both step runs every access that showed the synchronizer found it resolving on time.
 
 Seed 2 survivors
 ~~~~~~~~~~~~~~~~
@@ -428,27 +482,28 @@ mutants in release 1.0 logic survived. We added a test for each where one follow
 Results
 ~~~~~~~
 
-The figures below come from ``signoff run signoff/rxeq_framing.toml --only design,bench,coverage,mutants -j 4 --out
-build/so-mut`` on the patched copy (Verilator 5.046), and the seed 2 draw from the same command with ``--seed 2 --out
-build/so-mut2``. The simulation times are those of ``signoff run signoff/rxeq_framing.toml --only design,bench -j 4
---out build/so-bench``, where all twelve runs pass in 8.1 s of simulation together (the budget is 40 s). The times vary
-with the load of the machine.
+The bench, coverage and default-draw mutant figures below come from ``signoff run signoff/rxeq_framing.toml --only
+bench,coverage,mutants -j 4 --out build/so-mut`` on the patched copy (Verilator 5.046), with the bench of the reset,
+CTRL and synchronizer checks. The seed 2 draw was not run again on that bench, and its rows are those of the first
+1.1 bench with the seed 2 tests, from the same command with ``--seed 2 --out build/so-mut2``. The simulation times are
+those of ``signoff run signoff/rxeq_framing.toml --only bench -j 4 --out build/so-bench``, where all twelve runs pass
+in 7.9 s of simulation together (the budget is 40 s). The times vary with the load of the machine.
 
 ======================  ==========  ======================  ===================
 Run                     Result      Simulation time (s)     FRAMING at the end
 ======================  ==========  ======================  ===================
 ``workload``            pass        0.49                    0
-``gap``                 pass        0.10                    0
+``gap``                 pass        0.11                    0
 ``swap``                pass        0.40                    0
-``resets``              pass        0.17                    0
-``burst``               pass        0.16                    0
-``adapt``               pass        0.36                    0
-``hist``                pass        0.33                    0
-``saturation``          pass        0.28                    0
-``stress``              pass        0.38                    1
-``rounds``              pass        0.47                    0
-``framing``             pass        4.74                    2
-``framing_meetings``    pass        0.24                    1
+``resets``              pass        0.19                    0
+``burst``               pass        0.15                    0
+``adapt``               pass        0.27                    0
+``hist``                pass        0.32                    0
+``saturation``          pass        0.25                    0
+``stress``              pass        0.34                    1
+``rounds``              pass        0.44                    0
+``framing``             pass        4.58                    2
+``framing_meetings``    pass        0.35                    1276
 ======================  ==========  ======================  ===================
 
 The wrap of the count takes most of ``framing``, because the equalizer runs on every accepted word.
@@ -466,7 +521,7 @@ mutants, control logic, seed 2  19 of 20 (95%)                   70%
 
 The uncovered points are ``rxeq_hist.sv`` lines 205 to 208, 245 and 286. The full-range round of ``saturation``
 covers the three adaptation points that release 1.0 left. The survivor of the default draw is the ``rxeq_gates.sv``
-line 43 mutant described under Mutants. The mutant report names ``framing_meetings`` as the run that caught five
+line 43 mutant described under Mutants. The mutant report names ``framing_meetings`` as the run that caught four
 mutants of the default draw. On the first 1.1 bench the seed 2 draw gave 26 of 30 and 17 of 20.
 
 ``python3 -m pytest -q -p no:cacheprovider build/framing/src/model/test_model.py`` passes its 30 tests in about 10 s.
@@ -488,30 +543,47 @@ bench logging each count one edge early                 ``framing``: the same re
                                                         trial
 clear of EVENTS[8] taken at c + 4 or c + 5              ``framing_meetings``: clear with a count at c + 3, EVENTS read
                                                         ``00000102``, expected MISFRAMED 0
+bench with a count delay of three edges throughout      ``framing_meetings``: "the request synchronizer resolved on time
+                                                        for 9 accesses (first: CTRL write that clears SAMPLE_EN) and
+                                                        late for 2 (first: EVENTS clear, count at edge c + 3)"
+bench judging both resets one edge early                ``resets``: "dec_valid 1 dec_start 0 dec_data e46c after core
+                                                        edge 3 since rst_core_n fell"; ``framing_meetings``: "reg_ack 1
+                                                        reg_rdata f after clk_reg edge 3 since rst_reg_n fell"
+DUT with ``rst_core_n`` delayed by one clk_core edge    ``resets``: "dec_valid 1 dec_start 0 dec_data a1dd after core
+                                                        edge 4 since rst_core_n fell"
+DUT with ``rst_core_n`` delayed by 16 clk_core edges    ``framing_meetings``: read with edge c at edge 2 of a core reset,
+                                                        "answered before the core was out of reset at edge 19359: read
+                                                        0000001e, expected no answer"
+DUT with ``rst_reg_n`` delayed by one clk_reg edge      ``framing_meetings``: held read with the reset at edge -2, read
+                                                        ``00000070``, expected ``0066`` or ``0067``, and "reg_ack 1
+                                                        reg_rdata e4 after clk_reg edge 4 since rst_reg_n fell"
+CTRL write taken to act at c + 4 or c + 5               ``framing_meetings``: every stop, "the first dropped at edge
+                                                        15799, expected edge c + 4 (15800) or the one after", and the
+                                                        start words "the first at edge 22839, expected edge c + 4"
+CTRL write taken to act at c + 2 or c + 3               ``framing_meetings``: "the request synchronizer resolved on
+                                                        time for 1 accesses ... and late for 10"
 ======================================================  ==============================================================
 
-The first six rows were seen on the first 1.1 bench. One bad input passed: a bench with a count delay of three edges
-throughout, which drives each word one edge early and logs its count one edge late. Its error moves the DUT's read
-from after c + 2 to the free edge, so the window cannot tell it apart from a DUT whose read stands after c + 3.
+The first six rows were seen on the first 1.1 bench. The last seven were seen on throw-away copies of the bench,
+built with the sign-off's simulator command line. The count delay, the early reset windows and the one-edge pin
+delays ran all twelve runs, and the others ``framing_meetings`` alone. A delayed reset pin stands for a DUT whose
+reset acts late, and is put between the bench and the DUT's pin by registers in the copy. The first 1.1 bench passed
+all twelve runs with either one-edge delay, and it passed the count delay of three edges, as recorded before.
 
 What the 1.1 runs do not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The specification gives the edge at which a write takes effect for EVENTS alone. The bench finds the edge at which a
-  cleared SAMPLE_EN stops the path from the decision words and only requires it after edge c and before ``reg_ack``
-  rose. The DUT stopped at c + 3 in every trial.
-* The free edges were seen one way only: a read with a count at c + 3 returned the old count, and a clear with a count
-  at c + 3 left MISFRAMED set. The other outcome, which a late synchronizer would give, did not occur in simulation.
+* The free edges were seen one way only: a read with a count at c + 3 returned the old count, a clear with a count
+  at c + 3 left MISFRAMED set, and every CTRL write acted at c + 3. The other outcome, which a late synchronizer would
+  give, did not occur in simulation, and the agreement check would fail a run in which it did for some accesses only.
 * The register reset cuts reads and writes at each clk_reg edge of an access, but every write was performed before the
   reset acted, so a write that is not performed was never seen.
-* Reads across the edge at which a core reset acts are not driven. A count at edges 2 to 6 after ``rst_core_n`` falls
-  is only seen to be gone after the reset.
-* A start word that meets a CTRL write setting SAMPLE_EN is not driven. Only words without a start stream there.
-* The 1.1 bench judges ``reg_ack`` and ``reg_rdata`` from the fifth clk_reg edge after ``rst_reg_n`` falls, the first
-  edge that samples them after the reset acts. The 1.0 bench judges them from the sixth.
-* Read against the specification's section on resets (decision words may appear up to edge 3 after ``rst_core_n``
-  falls), the 1.0 bench appears to accept decision words up to edge 5. This was found by reading the bench and was not
-  run against a DUT that misbehaves there.
+* Every FRAMING read that met a core reset at edges 0 to 6 was held, so a read answered before a core reset with the
+  value of the read window was never seen. Reads whose edge c comes earlier than edge 0 are not driven.
+* Decision words across a core reset are judged in the ``resets`` run, where the stream is a file of back-to-back
+  blocks. The core resets of ``framing_meetings`` stream start words, which give no decision word.
+* The release 1.0 bench, which still runs on the 1.0 RTL, keeps its own windows, which accept decision words and
+  register answers sampled up to edge 5 after the pin falls.
 
 Release 1.2 runs
 ----------------
