@@ -6,7 +6,6 @@ SPARE_VARIANT := spares
 SPARE_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(SPARE_VARIANT)
 SPARE_LOGS := $(FLOW_WORK)/logs/asap7/$(TOP)/$(SPARE_VARIANT)
 SPARE_FLOW = $(FLOW) DESIGN_CONFIG=$(RXEQ_HOME)/flow/route_config.mk FLOW_VARIANT=$(SPARE_VARIANT)
-SPARE_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 SPARE_EXPORT = LAYOUT_ODB=$(SPARE_RESULTS)/$(1).odb LAYOUT_DEF=$(2) $(PLACE_ROUTE) -exit flow/export.tcl \
   > $(SPARE)/export.log 2>&1 || { tail -20 $(SPARE)/export.log; exit 1; }
 
@@ -14,10 +13,18 @@ SPARE_EXPORT = LAYOUT_ODB=$(SPARE_RESULTS)/$(1).odb LAYOUT_DEF=$(2) $(PLACE_ROUT
 spare-plan: $(SPARE)/groups.tcl
 $(SPARE)/groups.tcl: $(BUILD)/final.gds spare/spare_plan.py
 	@mkdir -p $(SPARE)
-	@python3 spare/spare_plan.py plan $(BUILD)/final.def $(SPARE_LEFS) > $@.new || { rm -f $@.new; exit 1; }
+	@python3 spare/spare_plan.py plan $(BUILD)/final.def $(CELL_LEFS) > $@.new 2> $(SPARE)/plan.log \
+	  || { cat $(SPARE)/plan.log; rm -f $@.new; exit 1; }
+	@cat $(SPARE)/plan.log
 	@mv $@.new $@
 
-# The stage reads the database that the 1.2 final stage reads, and writes 5_route.odb of its own variant.
+# The stage reads the database that the 1.2 final stage reads, and writes 5_route.odb of its own variant. It stops when a
+# spare flop's leaf clocks no register within SPARE_LEAF_LIMIT um of the group, since a long stub slows the leaf and its
+# clock edge (a 121 um stub broke the 60 ps clock slew limit in a trial), or when the placer puts a group's centre further
+# than SPARE_MOVE_LIMIT um from its point. The groups between the snapshot banks at the north edge have no register
+# within 20 um.
+SPARE_LEAF_LIMIT := 30
+SPARE_MOVE_LIMIT := 2
 spare-stage: $(SPARE)/stage.def
 $(SPARE)/stage.def: $(SPARE)/groups.tcl spare/spares.tcl $(BUILD)/final.gds
 	@echo "spare cells on the 1.2 layout (log in $(SPARE)/stage.log)"
@@ -25,6 +32,7 @@ $(SPARE)/stage.def: $(SPARE)/groups.tcl spare/spares.tcl $(BUILD)/final.gds
 	@mkdir -p $(SPARE_RESULTS) $(SPARE_LOGS)
 	@$(SPARE_FLOW) run RUN_SCRIPT=$(RXEQ_HOME)/spare/spares.tcl RUN_LOG_NAME_STEM=5_4_spares \
 	  SPARE_START=$(ROUTE_RESULTS)/5_route.odb SPARE_GROUPS=$(RXEQ_HOME)/$(SPARE)/groups.tcl \
+	  SPARE_LEAF_LIMIT=$(SPARE_LEAF_LIMIT) SPARE_MOVE_LIMIT=$(SPARE_MOVE_LIMIT) \
 	  > $(SPARE)/stage.log 2>&1 || { tail -30 $(SPARE)/stage.log; exit 1; }
 	@grep -h "^Spare stage" $(SPARE_LOGS)/5_4_spares.log | tee $(SPARE)/stage.txt
 	@$(call SPARE_EXPORT,5_route,$@)
@@ -60,6 +68,58 @@ spare-record-data: $(SPARE)/final.gds
 	@python3 spare/rerouted.py $(BUILD)/final.def $(SPARE)/final.def > $(SPARE)/rerouted.txt
 	@head -1 $(SPARE)/rerouted.txt
 	@$(MAKE) --no-print-directory spare-margins
+
+# SPARE REPORT
+# Each group with its cells, ties and clock leaves, the distance from each control block to the nearest spare of each
+# kind, and the coverage of the rows, on the spare layout against the plan.
+SPARE_GROUPS ?= $(GRADE_BUILD)/spare/groups.tcl
+SPARE_REPORT := $(GRADE_BUILD)/spare/report
+
+.PHONY: spare-report spare-report-bad
+spare-report:
+	@test -f $(SPARE_DEF) || { echo "FAIL: no layout $(SPARE_DEF)"; exit 1; }
+	@test -f $(SPARE_GROUPS) || { echo "FAIL: no group plan $(SPARE_GROUPS)"; exit 1; }
+	@mkdir -p $(SPARE_REPORT)
+	@python3 spare/spare_plan.py report $(SPARE_DEF) $(CELL_LEFS) --groups $(SPARE_GROUPS) > $(SPARE_REPORT)/report.txt; \
+	  status=$$?; cat $(SPARE_REPORT)/report.txt; exit $$status
+
+# A copy of the layout without one grid group: its cells, its tie nets and its flops' pins on the clock leaves are
+# deleted, and the section counts follow. The target passes only when the report fails on the coverage there. The
+# group is the middle one of the plan's grid list unless SPARE_BAD_GROUP names another.
+SPARE_BAD_GROUP ?=
+
+spare-report-bad:
+	@test -f $(SPARE_DEF) || { echo "FAIL: no layout $(SPARE_DEF)"; exit 1; }
+	@test -f $(SPARE_GROUPS) || { echo "FAIL: no group plan $(SPARE_GROUPS)"; exit 1; }
+	@mkdir -p $(SPARE_REPORT)
+	@python3 spare/spare_plan.py report $(SPARE_DEF) $(CELL_LEFS) --groups $(SPARE_GROUPS) > $(SPARE_REPORT)/intact.log \
+	  || { cat $(SPARE_REPORT)/intact.log; echo "FAIL: the report fails on the intact layout"; exit 1; }
+	@group="$(SPARE_BAD_GROUP)"; \
+	if [ -z "$$group" ]; then \
+	  group=$$(awk '$$2 == "grid" { sub(/^\{/, "", $$1); grid[++count] = $$1 } \
+	    END { if (count) print grid[int((count + 1) / 2)] }' $(SPARE_GROUPS)); \
+	fi; \
+	test -n "$$group" || { echo "FAIL: the plan lists no grid group"; exit 1; }; \
+	cells=$$(grep -c "^ *- spare_g$${group}_" $(SPARE_DEF)); \
+	test "$$cells" -gt 0 || { echo "FAIL: the layout holds no group $$group"; exit 1; }; \
+	bad=$(SPARE_REPORT)/without_g$$group.def; \
+	awk -v prefix="spare_g$${group}_" ' \
+	  FNR == NR { \
+	    if ($$1 == "COMPONENTS" || $$1 == "NETS") section = $$1; \
+	    else if ($$1 == "END") section = ""; \
+	    else if (section != "" && $$1 == "-" && index($$2, prefix) == 1) removed[section]++; \
+	    next; \
+	  } \
+	  ($$1 == "COMPONENTS" || $$1 == "NETS") && $$3 == ";" { print $$1, $$2 - removed[$$1], ";"; next } \
+	  skip { if ($$NF == ";") skip = 0; next } \
+	  $$1 == "-" && index($$2, prefix) == 1 { if ($$NF != ";") skip = 1; next } \
+	  { gsub("\\( " prefix "[^ ]* [^ ]* \\) ?", ""); print }' $(SPARE_DEF) $(SPARE_DEF) > $$bad; \
+	if python3 spare/spare_plan.py report $$bad $(CELL_LEFS) --groups $(SPARE_GROUPS) > $(SPARE_REPORT)/bad.log; then \
+	  echo "FAIL: the report passed the layout without group $$group"; exit 1; fi; \
+	grep "^FAIL: coverage" $(SPARE_REPORT)/bad.log \
+	  || { cat $(SPARE_REPORT)/bad.log; echo "FAIL: the report failed on the layout without group $$group for another reason"; \
+	  exit 1; }; \
+	echo "The report failed on the layout without group $$group, as it must"
 
 # RELEASE 1.3 FROM THE PROJECT ROOT
 # The own checks of release 1.2 on the spare layout, with the spare cells taken by name, then the spare report and the

@@ -169,6 +169,9 @@ foreach group $spare_groups {
   set cells [list $tie_lo $tie_hi]
   set tied [dict create lo 0 hi 0]
   lassign [nearest_leaf $x $y $class] leaf_distance leaf
+  if {$leaf_distance > $::env(SPARE_LEAF_LIMIT)} {
+    error [format "group %s: the nearest leaf of class %s clocks a register %.1f um away" $prefix $class $leaf_distance]
+  }
   foreach {kind_name count master inputs level} $mix {
     for {set i 0} {$i < $count} {incr i} {
       set inst [new_cell ${prefix}_${kind_name}_$i $master]
@@ -204,17 +207,29 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
+# The plan leaves 2 um of each group's 20 um to the placer, so a group's centre may move that far.
 set worst_move 0.0
+set worst_spread 0.0
 foreach group $spare_groups {
   lassign $group index kind x y class
+  set xs {}
+  set ys {}
   foreach inst $spare_cells {
     if {![string match "spare_g${index}_*" [$inst getName]]} continue
     lassign [location_um $inst] cx cy
-    set move [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$move > $worst_move} { set worst_move $move }
+    lappend xs $cx
+    lappend ys $cy
+    set worst_spread [expr {max($worst_spread, abs($cx - $x) + abs($cy - $y))}]
   }
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set move [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+  set worst_move [expr {max($worst_move, $move)}]
+  puts [format "Spare stage group spare_g%s: centre (%.1f, %.1f), %.1f um from its point" $index $centre_x $centre_y $move]
 }
-puts [format "Spare stage placement: %d cells, farthest %.1f um from its group's point" [llength $spare_cells] $worst_move]
+puts [format "Spare stage placement: %d cells, group centres at most %.1f um from their points, cells at most %.1f um" \
+  [llength $spare_cells] $worst_move $worst_spread]
+if {$worst_move > $::env(SPARE_MOVE_LIMIT)} { error "a group's centre lies more than $::env(SPARE_MOVE_LIMIT) um from its point" }
 
 # ROUTE
 # The tie nets are new, and each leaf net that gained a spare flop is routed again whole.
