@@ -86,7 +86,7 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# The plan's 24 groups of 24 cells with a margin of about three groups.
+# The plan's 35 groups of 24 cells, with a margin of two groups.
 [[goal]]
 figure = "cells_added"
-max = 650
+max = 888
