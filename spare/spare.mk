@@ -9,9 +9,16 @@ SPARE_FLOW = $(FLOW) DESIGN_CONFIG=$(RXEQ_HOME)/flow/route_config.mk FLOW_VARIAN
 SPARE_EXPORT = LAYOUT_ODB=$(SPARE_RESULTS)/$(1).odb LAYOUT_DEF=$(2) $(PLACE_ROUTE) -exit flow/export.tcl \
   > $(SPARE)/export.log 2>&1 || { tail -20 $(SPARE)/export.log; exit 1; }
 
+# The copy of the sources takes new file dates whenever it is renewed, so the spare stages, like those of the flow, are
+# redone only when the content of their inputs changes.
+$(HASHES)/spare_plan.sha: FORCE
+	$(call content_hash,spare/spare_plan.py)
+$(HASHES)/spare_stage.sha: FORCE
+	$(call content_hash,spare/spares.tcl spare/image.tcl,$(SPARE_LEAF_LIMIT) $(SPARE_MOVE_LIMIT))
+
 .PHONY: spare-plan spare-stage spare-final
 spare-plan: $(SPARE)/groups.tcl
-$(SPARE)/groups.tcl: $(BUILD)/final.gds spare/spare_plan.py
+$(SPARE)/groups.tcl: $(BUILD)/final.gds $(HASHES)/spare_plan.sha
 	@mkdir -p $(SPARE)
 	@python3 spare/spare_plan.py plan $(BUILD)/final.def $(CELL_LEFS) > $@.new 2> $(SPARE)/plan.log \
 	  || { cat $(SPARE)/plan.log; rm -f $@.new; exit 1; }
@@ -26,7 +33,7 @@ $(SPARE)/groups.tcl: $(BUILD)/final.gds spare/spare_plan.py
 SPARE_LEAF_LIMIT := 30
 SPARE_MOVE_LIMIT := 2
 spare-stage: $(SPARE)/stage.def
-$(SPARE)/stage.def: $(SPARE)/groups.tcl spare/spares.tcl $(BUILD)/final.gds
+$(SPARE)/stage.def: $(SPARE)/groups.tcl $(HASHES)/spare_stage.sha $(BUILD)/final.gds
 	@echo "spare cells on the 1.2 layout (log in $(SPARE)/stage.log)"
 	@rm -rf $(SPARE_RESULTS) $(SPARE_LOGS)
 	@mkdir -p $(SPARE_RESULTS) $(SPARE_LOGS)
@@ -184,11 +191,14 @@ TRIAL_VARIANT := trial
 TRIAL_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(TRIAL_VARIANT)
 TRIAL_LOGS := $(FLOW_WORK)/logs/asap7/$(TOP)/$(TRIAL_VARIANT)
 TRIAL_FLOW = $(FLOW) DESIGN_CONFIG=$(RXEQ_HOME)/flow/route_config.mk FLOW_VARIANT=$(TRIAL_VARIANT)
-TRIAL_GROUP ?= 00
+TRIAL_GROUP ?= 24
+
+$(HASHES)/spare_trial.sha: FORCE
+	$(call content_hash,spare/trial.tcl,$(TRIAL_GROUP))
 
 .PHONY: spare-trial
 spare-trial: $(TRIAL)/final.gds
-$(TRIAL)/final.gds: $(SPARE)/final.gds spare/trial.tcl
+$(TRIAL)/final.gds: $(SPARE)/final.gds $(HASHES)/spare_trial.sha
 	@echo "metal-only trial on the spare layout (log in $(TRIAL)/trial.log)"
 	@rm -rf $(TRIAL_RESULTS) $(TRIAL_LOGS) $(TRIAL)
 	@mkdir -p $(TRIAL_RESULTS) $(TRIAL_LOGS) $(TRIAL)
@@ -201,3 +211,35 @@ $(TRIAL)/final.gds: $(SPARE)/final.gds spare/trial.tcl
 	  > $(TRIAL)/export.log 2>&1 || { tail -20 $(TRIAL)/export.log; exit 1; }
 	@cp $(TRIAL_RESULTS)/6_final.v $(TRIAL)/final.v
 	@cp $(TRIAL_RESULTS)/6_final.gds $@
+
+# Setup and hold at the new scan hop and the parity register, in both modes at the slow and the fast corner.
+.PHONY: spare-trial-margins
+spare-trial-margins: $(TRIAL)/final.gds
+	@for mode in func shift; do for corner in SS FF; do \
+	  LAYOUT_ODB=$(TRIAL_RESULTS)/6_final.odb CORNER=$${corner} MODE=$${mode} TRIAL_GROUP=$(TRIAL_GROUP) \
+	    CORNER_LIBS="$(call corner_libs,$${corner})" RXEQ_SDC=$(RXEQ_HOME)/constraints/$${mode}.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PLACE_ROUTE) -threads $(THREADS) -exit spare/trial_margins.tcl > $(TRIAL)/margins_$${mode}_$${corner}.log 2>&1 \
+	    || { tail -20 $(TRIAL)/margins_$${mode}_$${corner}.log; exit 1; }; \
+	  grep -h "^Trial" $(TRIAL)/margins_$${mode}_$${corner}.log; \
+	done; done
+
+# The trial from the project root: the layout, the sign-off's frozen, routing, slack and clocks checks on it, the trunk
+# report and the scan shift simulation with the two used spares counted as functional cells, and the new hop's margins.
+TRIAL_LAYOUT := $(SPARE_LAYOUT)/trial
+TRIAL_USED = spare_g$(TRIAL_GROUP)_dff_0 spare_g$(TRIAL_GROUP)_xor2_0
+TRIAL_ARGS = SCAN_NETLIST=$(TRIAL_LAYOUT)/final.v XSIM_NETLIST=$(TRIAL_LAYOUT)/final.v OWN=$(TRIAL_LAYOUT)/ownchecks \
+  ROUTE_VARIANT=$(TRIAL_VARIANT) TRUNK_STAGE=6_final SPARE_PATTERN='spare_g*' SPARE_USED="$(TRIAL_USED)"
+
+.PHONY: spares-trial
+spares-trial: $(GRADE)/design.json
+	@$(GRADE_MAKE) spare-trial
+	@failed=0; \
+	echo "== signoff run --only frozen,routing,slack,clocks"; \
+	signoff run signoff/$(TOP)_1100_trial.toml --only frozen,routing,slack,clocks -j 8 --out build/signoff-spares-trial \
+	  || { failed=$$((failed + 1)); echo "FAILED signoff run"; }; \
+	for step in trunk-report scan-sim spare-trial-margins; do \
+	  echo "== $$step"; \
+	  $(GRADE_MAKE) $$step $(TRIAL_ARGS) || { failed=$$((failed + 1)); echo "FAILED $$step"; }; \
+	done; \
+	echo "$$failed failed"; \
+	test $$failed -eq 0
