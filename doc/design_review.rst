@@ -259,3 +259,65 @@ was changed for each finding.
        registers take no useful skew.
      - trunk report of the grade (each enable's slack at its own gate); the sign-off's port budgets and slack;
        ``make grade-margins`` (decision outputs +97.4 ps at SS)
+
+Release 1.3 review
+------------------
+
+The plan's release 1.3 section (spare cells added to the 1.2 layout for metal-only changes) was read against the
+requirements, the 1.2 layout, its clock tree and the own checks. The plan was changed for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - About 48 spare scan flops with tied scan inputs fail the floorplan check ("is in no chain" for each), stop the scan
+       chain check ahead of the shift simulation, and enter the trunk report's gated share, so 1.3 cannot pass its own
+       checks.
+     - high
+     - The own checks take the spare cells by the name pattern ``spare_g*``, list the spare flops apart and count the
+       functional flops alone. They still fail on any other flop outside a chain and on a spare output on a net.
+     - own checks on the 1.3 layout (``make spares-checks``: 840 spare cells and 70 spare flops listed, 8 chains shifted,
+       94.7% gated over 6,683 functional flops); ``make spare-check-unchained-bad`` (a functional flop taken off chain 3)
+       and ``make spare-check-driven-bad`` (a spare inverter driving a flop's D, a spare flop driving a new net)
+   * - T2
+     - A grid of 28 um squares leaves a cell at a square's centre 28 um of Manhattan wire from every group, 40% over the
+       20 um budget, before detours.
+     - medium
+     - The staggered grid: groups every 40 um along a row, rows 20 um apart, alternate rows shifted by 20 um, each serving
+       a 20 um diamond, and a group beside any control block left further than 18 um from one. Covering every row of the
+       L took 35 groups where about 18 were estimated, and no block group.
+     - spare report on the 1.3 layout (worst control block 17.09 um from a spare kind, rows at most 20.42 um from a group);
+       ``make spare-report-bad`` (group 17 taken out: 33.52 um)
+   * - T3
+     - The metal-only trial judged by the frozen check with base layers alone passes a rewire that leaves a pin unreachable,
+       an open, or a hold miss at the new scan hop (1.1 saw -14.3 ps there before repair buffers, which frozen base layers
+       forbid).
+     - medium
+     - The trial has its own configuration and runs the frozen, routing, slack, clocks and crossings checks, the trunk
+       report and the shift simulation. The new hop takes a predecessor on the spare flop's own leaf, and the record gives
+       FF hold at the hop.
+     - ``runs/spares-trial.rst``
+   * - T4
+     - Each spare clock pin changes a leaf net, and reaching spare pins under 1.2 wires moves those nets too. A spare at the
+       end of a 30 um stub on the SRAM clock net with the latest sink (253.7 ps, 5.7 ps of skew left) lands about 6 ps later
+       and breaks the 80 ps skew.
+     - medium
+     - The rerouted nets are listed. SRAM clock nets and the leaves with each clock's earliest and latest register take no
+       spare, a leaf must clock a register within 30 um of the group, and the run record gives setup, FF hold and skew of
+       1.2 before and after.
+     - ``runs/spares-stage.rst`` (126 rerouted nets, the excluded leaves, skew 74.3 to 74.4 ps); the 1.3 sign-off's slack
+       and clocks checks (``runs/spares-signoff.rst``)
+   * - T5
+     - The nearest-leaf rule hangs the register front end's spare flops on clk_core, so a fix that adds a front-end bit needs
+       a clock cut and a reroute to clk_reg, and a missed move makes a clk_core register inside the clk_reg domain.
+     - medium
+     - A group's spare flops take a leaf of the tree that clocks the block beside them: clk_reg at the register front end,
+       the ungated clk_core tree at the core register block and the gate enables.
+     - spare report (``spare_g14`` on ``clknet_leaf_0_clk_reg``, ``spare_g24`` and ``spare_g16`` on ungated clk_core
+       leaves); crossings check of the 1.3 sign-off and of the trial

@@ -299,3 +299,80 @@ about 50 ps, and any class under +91 ps in 1.0 with them. Synthesis at 909 ps me
 first placement failed by 37.4 ps on the equalizer sums alone, which the flow's own sizing closed. That netlist filled 54.6%
 of the outline, so the grade synthesizes with the area goal, which keeps 54.4% and leaves two endpoints 14.6 ps short at
 placement (``runs/grade-placement.rst``).
+
+Release 1.3: spare cells for metal-only changes
+-----------------------------------------------
+
+A fault found after tape-out costs least when the metal masks alone mend it, and that needs spare cells already in the base
+layers. Release 1.3 is the 1.2 layout with spare groups placed in its free sites. No 1.2 cell moves: cells, places, clock
+tree, ports, pins and outline stay, and the function is that of 1.2.
+
+We size the spares for control fixes, since a fix in the equalizer's arithmetic would need far more gates than any spare
+budget:
+
+============================================================  =================================================
+Fix                                                           Spares
+============================================================  =================================================
+an enable, select, clear or valid term gated or inverted      NAND2, NOR2, inverter, AOI21 or OAI21
+a status or register bit added and held, or read back         a scan flop of the design's type (SDFHx1), AO22
+a compare or count bit corrected                              XOR2
+a long fix net rebuffered                                     buffer
+============================================================  =================================================
+
+A group holds 4 NAND2, 4 NOR2, 4 inverters, one AOI21, one OAI21, 2 AO22, 2 XOR2, 2 buffers and 2 scan flops, all at the
+smallest drive the flow allows in RVT, and one tie-low and one tie-high cell: 24 cells and 2.7 um2. Every data input is
+tied to its own group's tie cells (flop D, scan input and scan enable low), and every output stays open, so no spare drives
+a functional net. The tie-low cell takes 25 pins and the tie-high 21.
+
+Placement
+~~~~~~~~~
+
+A fix pays for its wire in Manhattan length, so the groups lie on a staggered grid: every 40 um along a row of groups, rows
+of groups 20 um apart, alternate rows shifted by 20 um. Each group serves a diamond of 20 um Manhattan radius, and the
+diamonds tile the plane. ``spare/spare_plan.py`` picks the grid's offset that covers every standard-cell row of the L with
+the fewest groups, moves each point off macros, their halos, the notch and the two placement regions onto the nearest row,
+and adds a point wherever a row is left over 20 um from every group. On the 1.2 layout that gives 35 groups (840 cells,
+1.9% of the 45,084 cells, 94 um2 or 0.5% of the L). The estimate of about 18 grid groups counted the L's area alone, and the
+L's edges, the strips beside the seven SRAMs and the notch's edge need the rest.
+
+Every control block (register front end, core register block, sample path control and framing, kernel store controller,
+adaptation control, histogram control, gate enables, resolver) is measured from the median place of its control
+registers. A block further than 18 um from a planned group gets a group of its own. None does on the 1.2 layout, where the
+worst block lies 16.9 um from its group, so no block group is added.
+
+The spare stage places each group at its point with every 1.2 cell locked, and the detailed placer legalizes the spares
+alone into free sites. It stops when a group's centre lands over 2 um from its point. With the grid's 20 um, a placed row
+point may then lie 22 um from a group, and the spare report holds coverage to that. Each control block must still lie
+within 20 um of a spare of every kind.
+
+Clocks
+~~~~~~
+
+A register without a clock fails the constraint check, and a metal change should not have to build a clock connection, so
+each spare flop's clock pin joins a leaf net of the tree that clocks the block beside it:
+
+* the group nearest the register front end takes a clk_reg leaf;
+* the groups nearest the core register block and the gate enables take an ungated clk_core leaf;
+* every other group takes the register leaf nearest to it, of either clock.
+
+The SRAM clock nets and the leaves that hold the earliest and the latest register of each clock take no spare, because
+their arrivals set the skew (74.3 of 80 ps in 1.2) and the latest sink leaves 5.7 ps. A leaf must clock a register within
+30 um of the group, since a long stub slows the leaf and its edge. Most groups find one within 12 um, and the two groups
+between the snapshot banks need 26 um. The 70 spare flops are the only new sinks of the 1.2 tree, listed in the
+``[frozen]`` table.
+
+Spare flops stay outside the scan chains. The own checks take them by the name pattern ``spare_g*`` and count the
+functional flops alone, and they still fail on any other flop outside a chain and on a spare output on a net
+(``doc/own_checks.rst``).
+
+Sign-off
+~~~~~~~~
+
+``signoff/rxeq_1100_spares.toml`` includes the grade's locked limits. Its ``[frozen]`` table holds ports, pins, pin order,
+outline, placement and clock tree to the 1.2 layout that the same run rebuilds, with the spare flops as the only new sinks.
+Its goals are no start cell moved or removed and at most 888 added cells (the 35 planned groups and two more).
+
+A metal-only change that takes a spare flop moves its clock pin to the leaf of the clock (and gate) that the fixed logic
+uses, if that is another one, and stitches it into that domain's chain at a hop beside it, with a flop of its own leaf as
+its predecessor so that hold at FF holds. The trunk report, hold and the shift simulation are then run again, as the
+trial of ``runs/spares-trial.rst`` did.

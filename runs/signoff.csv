@@ -31,6 +31,22 @@ rxeq_1100,setup_slack_ns,0.017323
 rxeq_1100,synth_cells,39967
 rxeq_1100,timed_endpoints,28434
 rxeq_1100,wire_length_um,370668
+rxeq_1100_spares,bench_cycles,16583
+rxeq_1100_spares,bench_decisions_per_kcycle,968
+rxeq_1100_spares,bench_latency_cycles,10
+rxeq_1100_spares,cell_area_um2,6774.31
+rxeq_1100_spares,core_area_um2,25334.2
+rxeq_1100_spares,die_area_um2,26041
+rxeq_1100_spares,excepted_endpoints,332
+rxeq_1100_spares,exceptions,26
+rxeq_1100_spares,hold_slack_ns,0.00854
+rxeq_1100_spares,max_delays_ns,1.909
+rxeq_1100_spares,period_ns,0.909
+rxeq_1100_spares,power_mw,42.2335
+rxeq_1100_spares,setup_slack_ns,0.018053
+rxeq_1100_spares,synth_cells,39967
+rxeq_1100_spares,timed_endpoints,28434
+rxeq_1100_spares,wire_length_um,371360
 rxeq_framing,bench_cycles,15740
 rxeq_framing,bench_decisions_per_kcycle,968
 rxeq_framing,bench_latency_cycles,10

@@ -71,7 +71,7 @@ reason = "outside reset pins, asynchronous to both clocks, each sampled by a two
 
 # METAL-ONLY TRIAL ON RELEASE 1.3
 # Not a release. A spare gate and a spare flop are rewired into a new register by metal alone, so every cell, its place
-# and the fill must equal those of the spare layout. Judged with --only frozen,routing,slack,clocks.
+# and the fill must equal those of the spare layout. Judged with --only frozen,routing,slack,clocks,crossings.
 [frozen]
 start = "build/grade/src/build/rxeq/spare/final.def"
 keep = ["ports", "pins", "outline", "base_layers"]

@@ -223,8 +223,8 @@ spare-trial-margins: $(TRIAL)/final.gds
 	  grep -h "^Trial" $(TRIAL)/margins_$${mode}_$${corner}.log; \
 	done; done
 
-# The trial from the project root: the layout, the sign-off's frozen, routing, slack and clocks checks on it, the trunk
-# report and the scan shift simulation with the two used spares counted as functional cells, and the new hop's margins.
+# The trial from the project root: the layout, the sign-off's frozen, routing, slack, clocks and crossings checks on it,
+# the trunk report and the scan shift simulation with the two used spares counted as functional cells, and the new hop's margins.
 TRIAL_LAYOUT := $(SPARE_LAYOUT)/trial
 TRIAL_USED = spare_g$(TRIAL_GROUP)_dff_0 spare_g$(TRIAL_GROUP)_xor2_0
 TRIAL_ARGS = SCAN_NETLIST=$(TRIAL_LAYOUT)/final.v XSIM_NETLIST=$(TRIAL_LAYOUT)/final.v OWN=$(TRIAL_LAYOUT)/ownchecks \
@@ -234,8 +234,9 @@ TRIAL_ARGS = SCAN_NETLIST=$(TRIAL_LAYOUT)/final.v XSIM_NETLIST=$(TRIAL_LAYOUT)/f
 spares-trial: $(GRADE)/design.json
 	@$(GRADE_MAKE) spare-trial
 	@failed=0; \
-	echo "== signoff run --only frozen,routing,slack,clocks"; \
-	signoff run signoff/$(TOP)_1100_trial.toml --only frozen,routing,slack,clocks -j 8 --out build/signoff-spares-trial \
+	echo "== signoff run --only frozen,routing,slack,clocks,crossings"; \
+	signoff run signoff/$(TOP)_1100_trial.toml --only frozen,routing,slack,clocks,crossings -j 8 \
+	  --out build/signoff-spares-trial \
 	  || { failed=$$((failed + 1)); echo "FAILED signoff run"; }; \
 	for step in trunk-report scan-sim spare-trial-margins; do \
 	  echo "== $$step"; \
