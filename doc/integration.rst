@@ -304,3 +304,14 @@ Not checked
   path from every notch-edge pin to the notch, but no top router has used one.
 * The block's IR drop with the chip's actual connection to the straps. Only the two bounding cases were analysed.
 * Capture mode and test coverage (see Scan).
+
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.3 is the 1.2 layout with 35 spare groups in free sites, as the base for metal-only changes. Nothing changes at
+the ports: outline, ports, pin positions, pin order, supply straps and the abstract's footprint are those of 1.2 (and 1.0),
+and the sign-off holds them to the 1.2 layout. The spares serve no function. Their inputs are tied inside their groups and
+their outputs are open, so the netlist's function and the timing models' arcs are those of 1.2, and the top reads the
+views of 1.3 like those of 1.2. The 70 spare flops are sinks of the clock tree and move the mean arrival at the clk_core
+port registers by 0.2 ps at SS (210.06 to 210.25 ps); their 840 cells add 0.05 mW to the power on the bench's workload.
+A metal-only change later keeps the base layers of this release and changes wires and vias only.

@@ -152,8 +152,12 @@ The shift simulation is unchanged. It takes the chain lengths from the trace, an
 flop of chain 3 off its chain: the next flop takes its scan input, and its own is left open. The target passes only when
 the floorplan check and the scan check both fail on the copy, and only with lines on that flop. ``make
 spare-check-driven-bad`` does the same with two copies, one in which a spare inverter drives the data input of a functional
-flop, and one in which a spare flop drives a spare NAND2 on a new net. Until the 1.3 layout is built, both targets have
-run only on a scratch copy of the 1.2 layout with three spare groups added.
+flop, and one in which a spare flop drives a spare NAND2 on a new net. ``make spares-checks`` runs every own check of 1.2
+on the 1.3 layout with the pattern set, both bad targets, and the spare report with its bad case (``runs/spares-stage.rst``).
+
+A metal-only change that takes spares into use names them in ``SPARE_USED``. They then count as functional cells again:
+a used spare flop must be in a chain, and its output may drive a net. The trial of ``runs/spares-trial.rst`` ran the
+trunk report and the shift simulation so.
 
 What is not checked
 -------------------

@@ -260,3 +260,33 @@ place-and-route tool's own timer on placement parasitics, ideal clocks before th
      - +9.4 (sign-off, FF)
      - 85 edges
      - 0
+   * - `spares-stage <spares-stage.rst>`_ (35 groups on the 1.2 layout)
+     - b21dc83
+     - GDS
+     - 45,924
+     - 6,774
+     - +5.8 (flow timer, SS, extracted)
+     - 0
+     - +6.3 (flow timer, FF)
+     - n/a
+     - 0 (router)
+   * - `spares-signoff <spares-signoff.rst>`_ (``make spares-record``: SIGNOFF PASS)
+     - 627d03c
+     - GDS, sign-off
+     - 45,924
+     - 6,774
+     - +18.1 (sign-off, SS)
+     - 0
+     - +8.5 (sign-off, FF)
+     - n/a
+     - 0
+   * - `spares-trial <spares-trial.rst>`_ (metal-only trial, not released)
+     - 627d03c
+     - GDS, sign-off subset
+     - 45,924
+     - 6,774
+     - +18.1 (sign-off, SS)
+     - 0
+     - +8.5 (sign-off, FF)
+     - n/a
+     - 0
