@@ -153,10 +153,13 @@ spares-checks: $(GRADE)/design.json
 	echo "$$failed failed"; \
 	test $$failed -eq 0
 
-# The views of release 1.0's scripts, made from the spare layout in a views folder of its own.
+# The views of release 1.0's scripts, made from the spare layout in a views folder of its own. The layout's database
+# stays in the flow folder of the grade's build.
+SPARE_VIEW_ARGS = BUILD=$(SPARE_LAYOUT) FLOW_WORK=$(CURDIR)/$(GRADE_BUILD)/flow ROUTE_VARIANT=$(SPARE_VARIANT)
+
 spares-views: $(GRADE)/design.json
-	@$(GRADE_MAKE) -o $(SPARE_LAYOUT)/final.gds views BUILD=$(SPARE_LAYOUT) ROUTE_VARIANT=$(SPARE_VARIANT)
-	@$(GRADE_MAKE) -o $(SPARE_LAYOUT)/final.gds views-check-bad BUILD=$(SPARE_LAYOUT) ROUTE_VARIANT=$(SPARE_VARIANT)
+	@$(GRADE_MAKE) -o $(SPARE_LAYOUT)/final.gds views $(SPARE_VIEW_ARGS)
+	@$(GRADE_MAKE) -o $(SPARE_LAYOUT)/final.gds views-check-bad $(SPARE_VIEW_ARGS)
 
 # The sign-off command takes no --record under the release bars: the rows of runs/signoff.csv are renewed here.
 spares-record: $(GRADE)/design.json
