@@ -213,3 +213,65 @@ Open items and what is not checked
 * As for 1.0 and 1.1: capture mode and test coverage, the RTL compare points that rest on random simulation, the IR drop
   with the chip's real connection to the straps, the SRAMs' typical-only timing and power, and any use of the views by a
   top.
+
+Release 1.3
+===========
+
+Release 1.3 is the 1.2 layout with 35 groups of spare cells (840 cells) in free sites, as the base for metal-only changes.
+No 1.2 cell moves, its function and timing models are those of 1.2, and it takes the same slot. The spares serve no
+function until a metal-only change wires them in: their inputs are tied in their groups and their outputs are open.
+Releases 1.0, 1.1 and 1.2 stay buildable and signed off at the same commit.
+
+What is released
+----------------
+
+==========================  ============================================================================================
+Item                        Where it comes from
+==========================  ============================================================================================
+Release commit              RELEASE13; its content differs from c7cdc69, the release run's, in documents and run
+                            records only
+Change                      the spare stage (``spare/spares.tcl``) on the routed 1.2 layout, at the points of the
+                            staggered grid that ``spare/spare_plan.py`` plans; sources, constraints and synthesis are
+                            those of 1.2
+Sign-off                    SIGNOFF PASS under the release bars on ``signoff/rxeq_1100_spares.toml``, with the frozen
+                            table against the rebuilt 1.2 layout (ports, pins, pin order, outline, placement, clock tree
+                            but the 70 spare flops), the goals on moved, removed and added cells and the record, and every
+                            own check on the 1.3 layout passing: ``make spares-handoff`` in a clean clone at c7cdc69
+                            (spares-signoff run)
+Hand-off views              GDS, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of both modes,
+                            written by the same ``make spares-handoff``, all view checks passing
+Run records                 ``runs/spares-stage.rst``, ``runs/spares-signoff.rst``, ``runs/spares-trial.rst`` (the
+                            metal-only trial, not released)
+==========================  ============================================================================================
+
+Figures
+-------
+
+==========================================  ======================================  ======================================
+Figure                                      1.2 (grade-signoff)                     1.3 (spares-signoff)
+==========================================  ======================================  ======================================
+Setup slack, func, SS                       +17.3 ps                                +18.1 ps
+Hold slack, FF                              +9.4 ps                                 +8.5 ps
+clk_core insertion, skew (trunk report)     179.4 to 253.7 ps, 74.3 ps              179.4 to 253.8 ps, 74.4 ps
+Worst gate enable setup                     +74.9 ps                                +74.7 ps
+clk_core flops behind a gate                94.7%                                   94.7% (spare flops apart)
+Static IR drop, VDD / VSS                   0.97% / 0.98%                           0.97% / 0.98%
+Power on the workload                       42.18 mW (estimate)                     42.23 mW (estimate)
+Cells                                       45,084 placed                           45,924 placed (840 spares in 35 groups)
+Start cells moved or removed                                                        0
+Worst control block to a spare of a kind                                            17.09 um (limit 20 um)
+==========================================  ======================================  ======================================
+
+At the same commit, 1.0, 1.1 and 1.2 rebuilt in a clean clone and passed their own sign-off with their record checks and
+every own check (1.1 and 1.2 under the release bars), with DEF files byte-identical to their earlier builds.
+
+Open items and what is not checked
+----------------------------------
+
+* The spares serve no function until a metal-only change wires them in. One such change was tried on a scratch copy
+  (``runs/spares-trial.rst``); others (an AO22 into the register answer, a clock move to another leaf, a change at clk_reg)
+  were not.
+* 35 groups where the plan estimated about 24, to cover the L's edges and the strips beside the SRAMs.
+* DRC: the draws listed in the run record; spare windows that no draw covered are not checked.
+* As for 1.2: capture mode and test coverage, the RTL compare points that rest on random simulation, the IR drop with the
+  chip's real connection to the straps, the SRAMs' typical-only timing and power, and any use of the views by a top.

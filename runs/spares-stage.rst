@@ -100,6 +100,22 @@ Latest sink of the kernel store region       235.0 ps                       237.
 clk_core flops behind a gate                 6,331 of 6,683, 94.7%          6,331 of 6,683, 94.7% (70 spares apart)
 ===========================================  =============================  =============================
 
+The trunk report lists every spare flop with its leaf and clock arrival at SS. Lines for the groups beside the control
+blocks that take a tree of their own, and for the longest stubs:
+
+::
+
+    spare flop (spare_g*)    region     leaf net                                 early (ps)  late (ps)   result
+    spare_g04_dff_0          kstore     clknet_leaf_14_clk_tap_kstore_corner          194.0      237.6   met
+    spare_g14_dff_0          clk_reg    clknet_leaf_0_clk_reg                          52.5       63.4   met
+    spare_g16_dff_0          ungated    clknet_leaf_9_clk_tap_root_corner             191.7      231.6   met
+    spare_g23_dff_0          ungated    clknet_leaf_0_clk_tap_root_north              194.9      235.3   met
+    spare_g24_dff_0          ungated    clknet_leaf_1_clk_tap_root_north              194.3      234.4   met
+    spare_g32_dff_0          capture    clknet_leaf_3_clk_tap_capture_north           201.0      246.8   met
+
+The clk_reg spares of ``spare_g14`` arrive at 63.4 ps, 0.3 ps after the latest clk_reg register of 1.2, whose leaf was
+excluded; clk_reg has no skew target, and its port budgets and hold passed at sign-off.
+
 The flow's timer reads setup about 10 ps worse than the sign-off, which gives the figures of ``runs/spares-signoff.rst``.
 Two spare flops at the ends of 9 and 11 um stubs became the latest sinks of their regions, within the skew, and the leaves
 that set the skew took none.

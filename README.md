@@ -19,6 +19,7 @@ edge of the corner region, histogram banks in the east leg, the notch (ADC back 
 | 1.0 | f3642f3 (tag `v1.0` where tags are kept) | signoff-closure: `make handoff` at 1006f6c; repeated at d070651 and, as `make signoff`, at e6196c9 (byte-identical layout) | signed off |
 | 1.1, misframed-block report | 3c843a4 (tag `v1.1` where tags are kept) | eco-framing: `make framing-handoff` at 353c961 | signed off: SIGNOFF PASS under the release bars (30 passed) |
 | 1.2, 1100 MHz grade of 1.1 | d93bb87 (tag `v1.2` where tags are kept) | grade-signoff: `make grade-handoff` at a283578 | signed off: SIGNOFF PASS under the release bars (30 passed), every own check and view check passing |
+| 1.3, spare cells in the 1.2 layout | RELEASE13 | spares-signoff: `make spares-handoff` at c7cdc69 | signed off: SIGNOFF PASS under the release bars (30 passed), every own check and view check passing |
 
 Release 1.1 is an ECO on the 1.0 layout. Its RTL, constraint, model and bench changes are patches in `eco/framing/`, applied
 to a copy of the sources. The RTL, bench, model, vectors, constraints and flow scripts of release 1.0 are unchanged since
@@ -30,34 +31,42 @@ record checks passing (State, below).
 Release 1.2 is the function of 1.1, every cycle, on a new layout from synthesis closed at a 909 ps clk_core period, in the
 slot of 1.0 (same outline, ports, pins and pin order). Its sources are the 1.1 copy with the grade's own patches in
 `grade/` and `tools/grade_synth.patch`; the flow is release 1.0's Makefile and scripts, run in that copy. The sign-off is
-the machine's `signoff` command: `signoff/rxeq.toml` for 1.0, `signoff/rxeq_framing.toml` for 1.1 and
-`signoff/rxeq_1100.toml` for 1.2, each including its locked limits.
+the machine's `signoff` command: `signoff/rxeq.toml` for 1.0, `signoff/rxeq_framing.toml` for 1.1,
+`signoff/rxeq_1100.toml` for 1.2 and `signoff/rxeq_1100_spares.toml` for 1.3, each including its locked limits.
+
+Release 1.3 is the 1.2 layout with 35 groups of spare cells (840 cells: NAND2, NOR2, inverters, AOI21, OAI21, AO22, XOR2,
+buffers, scan flops and ties) in free sites on a staggered 40 x 20 um grid, as the base for metal-only changes. No 1.2 cell
+moved. The spares serve no function yet: their inputs are tied inside their groups and their outputs are open, so the
+netlist's function, the ports and the timing models are those of 1.2, until a metal-only change wires some of them in
+(`runs/spares-trial.rst` shows one). The spare stage runs in the grade's copy on its routed database (`spare/`).
 
 ## Targets and results
 
 Release 1.0 figures come from the signoff-closure run (`runs/signoff-closure.rst`), release 1.1 figures from the eco-framing
 runs (`runs/eco-framing.rst`), release 1.2 figures from the grade-signoff runs (`runs/grade-signoff.rst`; the record at
-0781553 and the release run at a283578 gave the same figures). The 1.2 targets are those of 1.0 but the clk_core period of
-909 ps, a symbol latency of exactly 10 cycles and the SRAM power for IR scaled to the clock.
+0781553 and the release run at a283578 gave the same figures), release 1.3 figures from the spares runs
+(`runs/spares-stage.rst`, `runs/spares-signoff.rst`; the record at 627d03c and the release run at c7cdc69 gave the same
+figures). The 1.2 targets are those of 1.0 but the clk_core period of 909 ps, a symbol latency of exactly 10 cycles and the
+SRAM power for IR scaled to the clock; 1.3 keeps those of 1.2.
 
-| Target (specification) | Limit | 1.0 | 1.1 | 1.2 |
-|---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, at the release's clock | slack >= 0 | +43.3 ps (func), +671 ps (shift) | +43.3 ps (func), +632 ps (shift) | +17.3 ps (func, at 1.1 GHz), +679 ps (shift) |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +2.6 ps (FF, both modes, at `scan_in[0]`) | +2.7 ps (FF, both modes, at `scan_in[0]`) | +9.4 ps (FF, both modes, at `scan_in[0]`) |
-| Sample input delay 350 ps, decision output delay 500 ps, register port 4.0 ns | in the SDC | sign-off sdc and slack pass | sign-off sdc and slack pass | sign-off sdc and slack pass; decision outputs +151.4 ps |
-| Throughput | >= 960 decision words per 1000 cycles | 968 | 968 | 968 (8.8 GBd at 1.1 GHz) |
-| Sample pin to decision pin latency | <= 11 cycles | 10 | 10 | 10 (exactly 10, a goal of the grade) |
-| clk_core insertion delay, SRAM clock pins included | <= 350 ps | 177.0 to 253.0 ps | 177.0 to 253.0 ps | 179.4 to 253.7 ps |
-| clk_core skew | <= 80 ps | 76.0 ps (trunk report, derates included); 28.1 ps by sign-off's path measure | 76.0 ps; 28.1 ps | 74.3 ps; 26.3 ps |
-| Clock arrival at every regional gate | <= 140 ps | 30.5 to 31.2 ps | 30.5 to 31.2 ps | 30.4 to 31.1 ps |
-| Gate enables at each gate's own arrival | slack >= 0 | setup +142.6 ps, hold +346.2 ps (worst) | setup +130.0 ps, hold +347.9 ps (worst) | setup +74.9 ps, hold +328.0 ps (worst) |
-| clk_core flops behind a regional gate | >= 90% | 95.0% (6,331 of 6,663) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683) |
-| Full scan | every flop in a chain | 6,747 of 6,747 flops in 8 chains; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; shift simulation passes |
-| SLVT share of cells | <= 25% | 0.00% | 0.00% | 0.00% |
-| Starting utilization | 54% | 54.0% of the L-shaped core, outline frozen at 197.64 x 131.76 um | 54.1% (patched netlist), same outline | 54.4% (synthesis with the area goal), same outline |
-| Static IR drop per rail, fed at the M9 supply pins | <= 3% | VDD 0.89%, VSS 0.90% | VDD 0.89%, VSS 0.90% | VDD 0.97%, VSS 0.98% (SRAM power scaled to 1.1 GHz) |
-| DRC, LVS, routing | clean | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's |
-| Size | about 50,000 cells (estimate) | 44,178 placed (38,913 synthesized) at QUAD_TERMS = 4, the nearest of 2 to 4 | 44,334 placed | 45,084 placed (39,967 synthesized) |
+| Target (specification) | Limit | 1.0 | 1.1 | 1.2 | 1.3 |
+|---|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, at the release's clock | slack >= 0 | +43.3 ps (func), +671 ps (shift) | +43.3 ps (func), +632 ps (shift) | +17.3 ps (func, at 1.1 GHz), +679 ps (shift) | +18.1 ps (func, at 1.1 GHz), +679 ps (shift) |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +2.6 ps (FF, both modes, at `scan_in[0]`) | +2.7 ps (FF, both modes, at `scan_in[0]`) | +9.4 ps (FF, both modes, at `scan_in[0]`) | +8.5 ps (FF, both modes, at `scan_in[0]`) |
+| Sample input delay 350 ps, decision output delay 500 ps, register port 4.0 ns | in the SDC | sign-off sdc and slack pass | sign-off sdc and slack pass | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +151.4 ps |
+| Throughput | >= 960 decision words per 1000 cycles | 968 | 968 | 968 (8.8 GBd at 1.1 GHz) | 968 |
+| Sample pin to decision pin latency | <= 11 cycles | 10 | 10 | 10 (exactly 10, a goal of the grade) | 10 (exactly 10) |
+| clk_core insertion delay, SRAM clock pins included | <= 350 ps | 177.0 to 253.0 ps | 177.0 to 253.0 ps | 179.4 to 253.7 ps | 179.4 to 253.8 ps |
+| clk_core skew | <= 80 ps | 76.0 ps (trunk report, derates included); 28.1 ps by sign-off's path measure | 76.0 ps; 28.1 ps | 74.3 ps; 26.3 ps | 74.4 ps; 26.5 ps |
+| Clock arrival at every regional gate | <= 140 ps | 30.5 to 31.2 ps | 30.5 to 31.2 ps | 30.4 to 31.1 ps | 30.5 to 31.2 ps |
+| Gate enables at each gate's own arrival | slack >= 0 | setup +142.6 ps, hold +346.2 ps (worst) | setup +130.0 ps, hold +347.9 ps (worst) | setup +74.9 ps, hold +328.0 ps (worst) | setup +74.7 ps, hold +329.8 ps (worst) |
+| clk_core flops behind a regional gate | >= 90% | 95.0% (6,331 of 6,663) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683; the 70 spare flops apart) |
+| Full scan | every flop in a chain | 6,747 of 6,747 flops in 8 chains; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; the 70 spare flops stay outside the chains by design |
+| SLVT share of cells | <= 25% | 0.00% | 0.00% | 0.00% | 0.00% |
+| Starting utilization | 54% | 54.0% of the L-shaped core, outline frozen at 197.64 x 131.76 um | 54.1% (patched netlist), same outline | 54.4% (synthesis with the area goal), same outline | 54.4% (the 1.2 netlist), same outline |
+| Static IR drop per rail, fed at the M9 supply pins | <= 3% | VDD 0.89%, VSS 0.90% | VDD 0.89%, VSS 0.90% | VDD 0.97%, VSS 0.98% (SRAM power scaled to 1.1 GHz) | VDD 0.97%, VSS 0.98% |
+| DRC, LVS, routing | clean | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's |
+| Size | about 50,000 cells (estimate) | 44,178 placed (38,913 synthesized) at QUAD_TERMS = 4, the nearest of 2 to 4 | 44,334 placed | 45,084 placed (39,967 synthesized) | 45,924 placed: 45,084 of 1.2 and 840 spare cells |
 
 The 1.1 ECO's own targets, goals in `signoff/rxeq_framing.toml`:
 
@@ -68,7 +77,17 @@ The 1.1 ECO's own targets, goals in `signoff/rxeq_framing.toml`:
 | Cells added | <= 200 (the patch's 156 and repair buffers) | 156 (20 registers, 102 logic, 33 at the read-data cut, 1 leaf buffer) |
 | Ports, pins, pin order, outline, placement, clock tree against 1.0 | unchanged but the listed new registers and leaf buffer | frozen check passes; 249 nets rerouted |
 
-Power on the bench's workload is 38.95 mW (1.0), 39.02 mW (1.1) and 42.18 mW (1.2 at 1.1 GHz, no SLVT cell). The power
+The 1.3 spare stage's own targets, goals in `signoff/rxeq_1100_spares.toml` and the spare report:
+
+| Target | Limit | Measured |
+|---|---|---|
+| Start cells moved, removed | 0 | 0, 0 |
+| Cells added | <= 888 (35 planned groups of 24, and two more) | 840 |
+| Ports, pins, pin order, outline, placement, clock tree against 1.2 | unchanged but the 70 spare flops as new sinks | frozen check passes; 126 nets with new wires and 70 new tie nets |
+| Distance from each control block to a spare of each kind | <= 20 um | 17.09 um at worst (core register block to AOI21/OAI21) |
+| Rows of the L from a group | <= 20 um planned, 22 um placed | 20.00 um planned, 20.42 um placed |
+
+Power on the bench's workload is 38.95 mW (1.0), 39.02 mW (1.1), 42.18 mW (1.2 at 1.1 GHz, no SLVT cell) and 42.23 mW (1.3). The power
 report gives the macros 30.00 mW of 1.0's figure: the specification's SRAM power, which adds up to 21 mW (four 256-word
 SRAMs at 4 mW, the kernel store at 3 mW, two gradient banks at 1 mW), on top of the 9.0 mW that the SRAMs' Liberty views
 give them, so the SRAMs are counted twice over in it (23.1 and 9.5 mW of 1.2's 32.57 mW). Power and IR drop are estimates,
@@ -118,32 +137,44 @@ Verilator, KLayout and the ASAP7 kit, and the synthesis, place-and-route, simula
   `make grade-TARGET` (for example `make grade-place`, `make grade-final`, `make grade-trunk-report`), and `make
   grade-classes-place`, `make grade-classes-final` and `make grade-margins` give the reports of `runs/grade-placement.rst`.
 
+- `make spares-handoff`: release 1.3 from an empty build folder: the 1.2 layout and the spare stage on it (`make
+  grade-spare-final`), the sign-off under the release bars on `signoff/rxeq_1100_spares.toml`, the run record's data
+  (`make grade-spare-record-data`: rerouted nets, margins of 1.2 and 1.3), every own check of 1.2 on the 1.3 layout with
+  the spare cells taken by name, the spare report and the bad cases of the spare rules (`make spares-checks`), and the views
+  with their checks (`make spares-views`). It took 20 minutes on this machine (spares-signoff run). `make
+  spares-record` renews the 1.3 record, and `make spares-trial` builds and judges the metal-only trial
+  (`runs/spares-trial.rst`), which is not released.
+
 The test command is `make ci` (run by `.ci/run`, about 11 minutes on this machine): the model's tests, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its stage checks, equivalence of that netlist with
 the RTL, `signoff run --early`, the floorplan check and its bad case, the own checks, and for release 1.1 the patched
 model's tests and `signoff run --only lock,design,bench` on the patched copy, and for release 1.2 the grade's flow through
 global placement with its stage checks, the equivalence of that netlist with the grade's RTL, `signoff run --early` and
-`signoff run --only lock,design` on `signoff/rxeq_1100.toml`.
+`signoff run --only lock,design` on `signoff/rxeq_1100.toml`, and for release 1.3 `signoff run --only lock,design` on
+`signoff/rxeq_1100_spares.toml`.
 
 ## State
 
 Figures in this README come from the runs it names: 1.0 from signoff-closure (commit 1006f6c), 1.1 from eco-framing (commits
-4298c17 and 353c961), 1.2 from grade-signoff (commits 0781553 and a283578). `doc/release.rst` describes the three releases.
-RTL was frozen at commit 5723790 and changed once after that, at 2086ec0, for the hand-off review's full-scan finding
-(`doc/design_review.rst`, H1). Release 1.1 changes RTL only through the patch `eco/framing/rtl.patch`, and release 1.2 not
-at all.
+4298c17 and 353c961), 1.2 from grade-signoff (commits 0781553 and a283578), 1.3 from spares-stage and spares-signoff
+(commits 627d03c and c7cdc69). `doc/release.rst` describes the four releases. RTL was frozen at commit 5723790 and
+changed once after that, at 2086ec0, for the hand-off review's full-scan finding (`doc/design_review.rst`, H1). Release 1.1
+changes RTL only through the patch `eco/framing/rtl.patch`, and releases 1.2 and 1.3 not at all.
 
-At a283578, with every file of releases 1.0 and 1.1 as released, `make signoff` gave 1.0's SIGNOFF PASS (29 checks, record
-passing, 0 own checks failed; clean clone at 6f0e06b, whose 1.0 and 1.1 files are those of a283578) and `make
-framing-handoff` gave 1.1's SIGNOFF PASS under the release bars (30 checks, record passing, 0 own and view checks failed).
-Both DEF files came out byte-identical to the earlier builds; the GDS files have the same size and differ only in the time
-stamps of their records (1,224 bytes each).
+Since 1.2, the own check scripts take an optional spare-cell pattern, empty for 1.0 to 1.2, whose check output on the 1.2
+layout is unchanged by it, and the 1.1 bench and model patches judge both resets and CTRL writes at the specification's
+edges (the specification now gives the CTRL edge) with a check that fails a bench whose counts are one edge late
+(`doc/verification.rst`). In a clean clone at 627d03c, with these files, `signoff run` gave 1.2's SIGNOFF PASS under the
+release bars (30 checks, record passing), 1.1's SIGNOFF PASS under the release bars (30 checks, record passing) and 1.0's
+SIGNOFF PASS (29 checks, record passing), and every own check of the three passed. The 1.0, 1.1 and 1.2 DEF files of that
+clone are byte-identical to those of the earlier builds and releases.
 
 Closed: specification and reference model, full-size RTL, testbench (ten runs for 1.0 and twelve for 1.1 and 1.2; coverage
 99.6% of lines and 99.3% of branches on 1.1; 29 of 30 and 20 of 20 mutants caught, and 27 of 30 and 19 of 20 in the seed 2
 draw), full scan, floorplan with the frozen outline, power grid, trunk, routing, ECO stage, GDS, hand-off views, integration
 notes, the whole sign-off of 1.0 in func and shift mode, the misframed-block report as an ECO with its [frozen] table and
-goals, the 1100 MHz grade on its own layout with its [frozen] table against 1.0, and every target in the tables above.
+goals, the 1100 MHz grade on its own layout with its [frozen] table against 1.0, the spare cells of 1.3 in the 1.2 layout
+with their [frozen] table against 1.2 and a metal-only trial on them, and every target in the tables above.
 `signoff/pending` has no row: nothing is pending.
 
 Open, and written down where they stand:
@@ -152,19 +183,28 @@ Open, and written down where they stand:
   value and the design is not padded.
 - Thin margins, though met: in 1.0 and 1.1 the trunk report's skew (76.0 of 80 ps, at gradient bank 0's clock pin) and hold
   at `scan_in[0]` (+2.6 ps at FF in 1.0, +2.7 ps in 1.1; `runs/signoff-closure.rst` gives their causes). In 1.2 the same
-  two stand at 74.3 ps and +9.4 ps, and setup at 1.1 GHz keeps +17.3 ps on the east equalizer's stored sum.
+  two stand at 74.3 ps and +9.4 ps, and setup at 1.1 GHz keeps +17.3 ps on the east equalizer's stored sum; in 1.3 at
+  74.4 ps, +8.5 ps and +18.1 ps (`runs/spares-signoff.rst` gives the causes of the changes).
 - Release 1.2 closed with the flow's own sizing (LVT share 35.4% against 23.3%). The plan's placement, wire, SLVT and
   restructuring levers were not needed and not tried.
 - One mutant survivor stays in the default draw, for behaviour the specification does not define, and four in the seed 2
   draw: two without a test that catches them, two shown to have no effect at the ports (`doc/verification.rst`).
-- The specification gives the edge at which a register write takes effect for EVENTS only; the bench takes a CTRL write
-  (SAMPLE_EN) from the decision words. A 1.1 bench that shifts the placing and the logging of a count together by one edge
-  passes its window checks (`doc/verification.rst`).
+- The 1.1 bench's check that ties the count edge down assumes that the request synchronizer resolves the same way for every
+  access of a run, which holds in the simulator (no metastable state, no clock edges placed together) but not on silicon,
+  where the specification lets each access take either edge. The 1.0 bench accepts decision words and register answers up to
+  one edge later than the specification's Resets section; 1.0's bench is frozen and the 1.1 bench judges the exact edges.
+  The seed 2 mutant draw was not run again on the new 1.1 bench.
+- Release 1.3 has 35 spare groups where the plan estimated about 24: the grid's 20 um diamonds leave the L's edges, the
+  strips beside the SRAMs and the notch's edge uncovered without the extra groups. The groups between the snapshot banks have
+  their spare flops on a leaf whose nearest register is 26 um away. Only one metal-only change was tried (a spare XOR2 and a
+  spare flop on the flop's own leaf); an AO22 into the register answer, a clock move and a change at clk_reg were not.
 - The bench swaps kernels at every second block boundary: one register access takes longer than a 66-cycle block.
 - The resolver and output registers keep hard placement regions through the flow, and the core register block sits above the
   kernel store rather than against the west edge.
 - Not checked: the DRC deck over every window (it samples 56 of 280). For 1.1, 29 draws covered 36 of the 37 windows that hold
   the ECO; the last, crossed by one new net, was never drawn (`runs/eco-framing.rst`). For 1.2, 13 draws covered 156 of the
-  280 windows, and 54 outside the notch were not seen drawn (`runs/grade-signoff.rst`). Also not checked: capture mode and test coverage, the RTL compare points that rest on random
+  280 windows, and 54 outside the notch were not seen drawn (`runs/grade-signoff.rst`). For 1.3, nine draws covered 34 of
+the 42 windows that hold spare cells; the draws favour the middle of the L, and eight windows at the L's edges and beside
+the SRAMs were not seen drawn (`runs/spares-signoff.rst`). Also not checked: capture mode and test coverage, the RTL compare points that rest on random
   simulation (316 in the closure run and in the 1.1 record run, 118 in the repeat at d070651, 120 in the 1.2 runs: the count
   varies between runs), the point-fed IR case since the bank grid, and any top-level use of the views.
