@@ -228,7 +228,8 @@ What is released
 ==========================  ============================================================================================
 Item                        Where it comes from
 ==========================  ============================================================================================
-Release commit              RELEASE13; its content differs from c7cdc69, the release run's, in documents and run
+Release commit              7df8adc (full name 7df8adcb48448f3760328fe379dfd37b60667234), also tagged ``v1.3`` where the
+                            tag is kept; its content differs from c7cdc69, the release run's, in documents and run
                             records only
 Change                      the spare stage (``spare/spares.tcl``) on the routed 1.2 layout, at the points of the
                             staggered grid that ``spare/spare_plan.py`` plans; sources, constraints and synthesis are
