@@ -263,8 +263,10 @@ Start cells moved or removed                                                    
 Worst control block to a spare of a kind                                            17.09 um (limit 20 um)
 ==========================================  ======================================  ======================================
 
-At the same commit, 1.0, 1.1 and 1.2 rebuilt in a clean clone and passed their own sign-off with their record checks and
-every own check (1.1 and 1.2 under the release bars), with DEF files byte-identical to their earlier builds.
+In a clean clone at 627d03c, whose files of 1.0 to 1.2 are those of the release commit, 1.0, 1.1 and 1.2 rebuilt and passed
+their own sign-off with their record checks and every own check (1.1 and 1.2 under the release bars), with DEF files
+byte-identical to their earlier builds. CI (``.ci/run`` on a clean clone of 7df8adc, bare PATH, empty HOME) passed its 11
+steps in 11 minutes.
 
 Open items and what is not checked
 ----------------------------------

@@ -23,10 +23,11 @@ edge of the corner region, histogram banks in the east leg, the notch (ADC back 
 
 Release 1.1 is an ECO on the 1.0 layout. Its RTL, constraint, model and bench changes are patches in `eco/framing/`, applied
 to a copy of the sources. The RTL, bench, model, vectors, constraints and flow scripts of release 1.0 are unchanged since
-f3642f3; the Makefile only gains the 1.1 and 1.2 includes and CI steps. Since 3c843a4 the 1.1 bench and model patches gained
-the meeting runs and the specification's read window (6f0e06b); the 1.1 RTL, constraints and ECO are unchanged. `make
-signoff` and `make framing-handoff`, on the 1.0 and 1.1 files of HEAD, still give 1.0's and 1.1's SIGNOFF PASS with their
-record checks passing (State, below).
+f3642f3, but for an optional spare-cell pattern in the own check scripts (empty for 1.0 to 1.2, whose check output it
+leaves unchanged, 76b9a82); the Makefile gains the 1.1 to 1.3 includes, CI steps and that pattern. Since 3c843a4 the 1.1
+bench and model patches gained the meeting runs and the specification's read window (6f0e06b), and the reset, CTRL and
+synchronizer checks (ec4f668); the 1.1 RTL, constraints and ECO are unchanged. The 1.0, 1.1 and 1.2 files of HEAD still give
+their releases' SIGNOFF PASS with their record checks passing (State, below).
 
 Release 1.2 is the function of 1.1, every cycle, on a new layout from synthesis closed at a 909 ps clk_core period, in the
 slot of 1.0 (same outline, ports, pins and pin order). Its sources are the 1.1 copy with the grade's own patches in
