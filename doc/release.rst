@@ -275,6 +275,7 @@ Open items and what is not checked
   (``runs/spares-trial.rst``); others (an AO22 into the register answer, a clock move to another leaf, a change at clk_reg)
   were not.
 * 35 groups where the plan estimated about 24, to cover the L's edges and the strips beside the SRAMs.
-* DRC: the draws listed in the run record; spare windows that no draw covered are not checked.
+* DRC: 32 draws covered 40 of the 42 windows that hold spare cells; windows 7,0 and 1,9 were not seen drawn and are not
+  checked (``runs/spares-signoff.rst``).
 * As for 1.2: capture mode and test coverage, the RTL compare points that rest on random simulation, the IR drop with the
   chip's real connection to the straps, the SRAMs' typical-only timing and power, and any use of the views by a top.

@@ -95,30 +95,31 @@ spare/drc_cover.py`` places each window file of a draw on the grid and counts th
 
 ::
 
-    python3 spare/drc_cover.py build/grade/src/build/rxeq/spare/final.def <release run>/drc build/so13-drc-{1..8}/drc
+    python3 spare/drc_cover.py build/grade/src/build/rxeq/spare/final.def <release run>/drc build/so13-drc-N/drc ...
     Spare groups: 35, in 42 of 280 windows
     release run (no seed): 54 windows, 12 with spares (12 new); 12 of 42 spare windows so far
     build/so13-drc-1/drc: 55 windows, 15 with spares (10 new); 22 of 42 spare windows so far
     build/so13-drc-2/drc: 55 windows, 12 with spares (4 new); 26 of 42 spare windows so far
-    build/so13-drc-3/drc: 56 windows, 13 with spares (1 new); 27 of 42 spare windows so far
     build/so13-drc-4/drc: 56 windows, 16 with spares (3 new); 30 of 42 spare windows so far
-    build/so13-drc-5/drc: 56 windows, 8 with spares (0 new); 30 of 42 spare windows so far
-    build/so13-drc-6/drc: 55 windows, 16 with spares (1 new); 31 of 42 spare windows so far
-    build/so13-drc-7/drc: 55 windows, 12 with spares (2 new); 33 of 42 spare windows so far
     build/so13-drc-8/drc: 53 windows, 12 with spares (1 new); 34 of 42 spare windows so far
-    Spare windows not drawn: 8
+    build/so13-drc-10/drc: 55 windows, 13 with spares (2 new); 38 of 42 spare windows so far
+    build/so13-drc-13/drc: 55 windows, 17 with spares (1 new); 40 of 42 spare windows so far
+    build/so13-drc-54/drc: 56 windows, 10 with spares (0 new); 40 of 42 spare windows so far
+      spare_g02: windows 7,0, not drawn: 7,0
+      spare_g27: windows 1,9 2,9, not drawn: 1,9
+    Spare windows not drawn: 2
 
-Every draw (``signoff run signoff/rxeq_1100_spares.toml --only drc --seed N --out build/so13-drc-N``, N = 1 to 8) passed.
-The draws are not uniform over the die: windows in the middle of the L came up in nearly every draw, while windows on the
-west edge, beside the SRAMs and at the notch's edge came up rarely, and each draw after the fourth added two new spare
-windows at most. After nine draws, the windows of ``spare_g02`` (7,0), ``spare_g03`` (0,1), ``spare_g04`` (5,1),
-``spare_g09`` (10,3), ``spare_g14`` (0,5), ``spare_g19`` (10,6), ``spare_g23`` (0,7) and one of the two of ``spare_g27``
-(1,9) were not seen drawn, and their DRC is not checked. Windows are counted on a 20 x 14 division of the die, which the
-window files' extents match.
+The draws were ``signoff run signoff/rxeq_1100_spares.toml --only drc --seed N --out build/so13-drc-N`` for N = 1 to 18,
+21 to 25, 41 to 44 and 51 to 54, 31 draws beside the release run's own, and every one passed. The draws are not uniform
+over the die: windows in the middle of the L came up in nearly every draw, while windows on the west edge, beside the SRAMs
+and at the notch's edge came up rarely. The last new spare window came with seed 13, and the 18 draws after it added none.
+Window 7,0 (``spare_g02``, at the south edge beside the two gradient banks) and window 1,9 (half of ``spare_g27``, beside
+the first snapshot bank) were not seen drawn, and their DRC is not checked. Windows are counted on a
+20 x 14 division of the die, which the window files' extents match.
 
 What was not checked
 --------------------
 
-* The eight spare windows listed under DRC draws, and every other window that no draw covered.
+* The two spare windows listed under DRC draws, and every other window that no draw covered.
 * As for 1.2: capture mode and test coverage, the RTL compare points that rest on random simulation, the IR drop with the
   chip's real connection to the straps, the SRAMs' typical-only timing and power, and any use of the views by a top.

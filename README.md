@@ -204,8 +204,8 @@ Open, and written down where they stand:
   kernel store rather than against the west edge.
 - Not checked: the DRC deck over every window (it samples 56 of 280). For 1.1, 29 draws covered 36 of the 37 windows that hold
   the ECO; the last, crossed by one new net, was never drawn (`runs/eco-framing.rst`). For 1.2, 13 draws covered 156 of the
-  280 windows, and 54 outside the notch were not seen drawn (`runs/grade-signoff.rst`). For 1.3, nine draws covered 34 of
-the 42 windows that hold spare cells; the draws favour the middle of the L, and eight windows at the L's edges and beside
-the SRAMs were not seen drawn (`runs/spares-signoff.rst`). Also not checked: capture mode and test coverage, the RTL compare points that rest on random
+  280 windows, and 54 outside the notch were not seen drawn (`runs/grade-signoff.rst`). For 1.3, 32 draws covered 40 of
+the 42 windows that hold spare cells; the draws favour the middle of the L, and two windows beside the SRAMs (half of
+`spare_g27` and all of `spare_g02`) were not seen drawn in the 18 draws after the last new one (`runs/spares-signoff.rst`). Also not checked: capture mode and test coverage, the RTL compare points that rest on random
   simulation (316 in the closure run and in the 1.1 record run, 118 in the repeat at d070651, 120 in the 1.2 runs: the count
   varies between runs), the point-fed IR case since the bank grid, and any top-level use of the views.
