@@ -138,7 +138,7 @@ model-test:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := model-test ci-bench gpl equiv ci-early ci-check-floorplan check-floorplan-bad ci-own ci-framing ci-grade ci-spares
+CI_STEPS := model-test ci-bench gpl equiv ci-early ci-check-floorplan check-floorplan-bad ci-own ci-framing ci-grade ci-spares ci-stop
 
 .PHONY: ci ci-bench ci-early ci-check-floorplan
 ci:
@@ -182,6 +182,9 @@ include grade/grade.mk
 # RELEASE 1.3
 include spare/spare.mk
 include spare/checks.mk
+
+# RELEASE 1.4
+include eco/stop.mk
 
 # SIGN-OFF
 # Every stage is rebuilt from an empty build folder, then the sign-off command and the project's own checks run on the

@@ -5,11 +5,11 @@ SPARE_NAMES := spare_g*
 # The routed 1.3 layout and its netlist, and the folder of the broken copies.
 SPARE_DEF ?= $(GRADE_BUILD)/spare/final.def
 SPARE_NETLIST ?= $(GRADE_BUILD)/spare/final.v
-SPARE_BAD := $(GRADE_BUILD)/spare/bad
+SPARE_BAD ?= $(GRADE_BUILD)/spare/bad
 
 # The floorplan check as the grade runs it: its flow settings, and its synthesized netlist for the start utilization.
 SPARE_FLOORPLAN = LEGAL=1 FLOW_CONFIG=$(GRADE_SRC)/flow/config.mk SYNTH_NETLIST=$(GRADE_BUILD)/synth/$(TOP).v \
-  SPARE_PATTERN="$(SPARE_PATTERN)" $(LAYOUT_ENV) openroad -exit flow/check_floorplan.tcl
+  SPARE_PATTERN="$(SPARE_PATTERN)" SPARE_USED="$(SPARE_USED)" $(LAYOUT_ENV) openroad -exit flow/check_floorplan.tcl
 
 # The floorplan check and the scan check must both fail on a copy, and every FAIL line must name the fault that the copy
 # carries. The arguments are the copy and the pattern of the fault's lines in each check.

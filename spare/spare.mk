@@ -80,14 +80,16 @@ spare-record-data: $(SPARE)/final.gds
 # Each group with its cells, ties and clock leaves, the distance from each control block to the nearest spare of each
 # kind, and the coverage of the rows, on the spare layout against the plan.
 SPARE_GROUPS ?= $(GRADE_BUILD)/spare/groups.tcl
-SPARE_REPORT := $(GRADE_BUILD)/spare/report
+SPARE_REPORT ?= $(GRADE_BUILD)/spare/report
+SPARE_USED_FLAG = $(if $(strip $(SPARE_USED)),--used $(SPARE_USED))
 
 .PHONY: spare-report spare-report-bad
 spare-report:
 	@test -f $(SPARE_DEF) || { echo "FAIL: no layout $(SPARE_DEF)"; exit 1; }
 	@test -f $(SPARE_GROUPS) || { echo "FAIL: no group plan $(SPARE_GROUPS)"; exit 1; }
 	@mkdir -p $(SPARE_REPORT)
-	@python3 spare/spare_plan.py report $(SPARE_DEF) $(CELL_LEFS) --groups $(SPARE_GROUPS) > $(SPARE_REPORT)/report.txt; \
+	@python3 spare/spare_plan.py report $(SPARE_DEF) $(CELL_LEFS) --groups $(SPARE_GROUPS) $(SPARE_USED_FLAG) \
+	  > $(SPARE_REPORT)/report.txt; \
 	  status=$$?; cat $(SPARE_REPORT)/report.txt; exit $$status
 
 # A copy of the layout without one grid group: its cells, its tie nets and its flops' pins on the clock leaves are
@@ -99,7 +101,8 @@ spare-report-bad:
 	@test -f $(SPARE_DEF) || { echo "FAIL: no layout $(SPARE_DEF)"; exit 1; }
 	@test -f $(SPARE_GROUPS) || { echo "FAIL: no group plan $(SPARE_GROUPS)"; exit 1; }
 	@mkdir -p $(SPARE_REPORT)
-	@python3 spare/spare_plan.py report $(SPARE_DEF) $(CELL_LEFS) --groups $(SPARE_GROUPS) > $(SPARE_REPORT)/intact.log \
+	@python3 spare/spare_plan.py report $(SPARE_DEF) $(CELL_LEFS) --groups $(SPARE_GROUPS) $(SPARE_USED_FLAG) \
+	  > $(SPARE_REPORT)/intact.log \
 	  || { cat $(SPARE_REPORT)/intact.log; echo "FAIL: the report fails on the intact layout"; exit 1; }
 	@group="$(SPARE_BAD_GROUP)"; \
 	if [ -z "$$group" ]; then \
@@ -121,7 +124,8 @@ spare-report-bad:
 	  skip { if ($$NF == ";") skip = 0; next } \
 	  $$1 == "-" && index($$2, prefix) == 1 { if ($$NF != ";") skip = 1; next } \
 	  { gsub("\\( " prefix "[^ ]* [^ ]* \\) ?", ""); print }' $(SPARE_DEF) $(SPARE_DEF) > $$bad; \
-	if python3 spare/spare_plan.py report $$bad $(CELL_LEFS) --groups $(SPARE_GROUPS) > $(SPARE_REPORT)/bad.log; then \
+	if python3 spare/spare_plan.py report $$bad $(CELL_LEFS) --groups $(SPARE_GROUPS) $(SPARE_USED_FLAG) \
+	  > $(SPARE_REPORT)/bad.log; then \
 	  echo "FAIL: the report passed the layout without group $$group"; exit 1; fi; \
 	grep "^FAIL: coverage" $(SPARE_REPORT)/bad.log \
 	  || { cat $(SPARE_REPORT)/bad.log; echo "FAIL: the report failed on the layout without group $$group for another reason"; \

@@ -719,6 +719,34 @@ def report(arguments):
     print(f"Spare groups in {arguments.layout}: {len(groups)} groups, "
           f"{sum(len(cells) for cells in groups.values())} cells")
 
+    # USED SPARES
+    # A metal-only change names the spares that it takes into use. They are listed with their group and nets, and left
+    # out of the tie and output rules and of the distances, which count the free spares alone.
+    used = set(arguments.used)
+    for name in sorted(used):
+        match = SPARE_NAME.match(name)
+        if not match or name not in layout["components"]:
+            failures.append(f"used spare {name} is no spare cell of the layout")
+            continue
+        master = layout["components"][name][0]
+        nets = []
+        for pin, info in sorted(masters[master]["pins"].items()):
+            if info["use"] in ("POWER", "GROUND"):
+                continue
+            nets.append(f"{pin} {connections.get((name, pin)) or '-'}")
+        output = [pin for pin, info in masters[master]["pins"].items() if info["direction"] == "OUTPUT"]
+        if not output or connections.get((name, output[0])) is None:
+            failures.append(f"used spare {name} drives no net")
+        print(f"  used: {name} ({master}) of group {match.group(1)}: {', '.join(nets)}")
+    if used:
+        by_group = {}
+        for name in used:
+            match = SPARE_NAME.match(name)
+            if match:
+                by_group.setdefault(match.group(1), []).append(match.group(2))
+        print(f"Used spares: {len(used)}, from groups " +
+              ", ".join(f"{group} ({' '.join(sorted(kinds))})" for group, kinds in sorted(by_group.items())))
+
     spares_by_kind = {kind: [] for kind, _, _ in MIX}
     centroids = {}
     for group in sorted(groups):
@@ -769,7 +797,7 @@ def report(arguments):
         print(place_line)
         for suffix, name in cells.items():
             kind = suffix.rsplit("_", 1)[0]
-            if kind in spares_by_kind and name in layout["centres"]:
+            if kind in spares_by_kind and name in layout["centres"] and name not in used:
                 spares_by_kind[kind].append(layout["centres"][name])
 
         # Ties
@@ -788,7 +816,8 @@ def report(arguments):
             tie_nets[wanted] = name
         tie_counts = []
         for net, tie in sorted(tie_nets.items()):
-            loads = [(instance, pin) for instance, pin in layout["nets"][net] if instance != tie]
+            loads = [(instance, pin) for instance, pin in layout["nets"][net]
+                     if instance != tie and instance not in used]
             tie_counts.append(f"{net} {len(loads)} pins")
             for instance, pin in loads:
                 if not instance.startswith(prefix):
@@ -798,7 +827,7 @@ def report(arguments):
         # Inputs and outputs
         driven = []
         for suffix, name in sorted(cells.items()):
-            if suffix in ("tielo", "tiehi"):
+            if suffix in ("tielo", "tiehi") or name in used:
                 continue
             master = layout["components"][name][0]
             if master not in masters:
@@ -918,6 +947,7 @@ def main():
     report_parser.add_argument("layout")
     report_parser.add_argument("lef", nargs="+")
     report_parser.add_argument("--groups")
+    report_parser.add_argument("--used", nargs="*", default=[])
     arguments = parser.parse_args()
     try:
         if arguments.mode == "plan":
