@@ -149,7 +149,9 @@ Sample path control
 An input word is accepted when ``smp_valid`` is 1, CTRL.SAMPLE_EN is 1 and either the path is running, or the word carries
 ``smp_start`` and a kernel is available (STATUS.KERNEL_VALID or STATUS.SWAP_READY). An accepted ``smp_start`` word sets the path
 running. Clearing CTRL.SAMPLE_EN stops the path: words are dropped until the next ``smp_start`` word after it is set again.
-Dropped words do not enter the history, the block count or any unit. A swap is taken only by an accepted ``smp_start`` word.
+Up to release 1.3 the path stops at once. From release 1.4 it first takes the rest of the open block, as given in Stop at the
+block boundary. Dropped words do not enter the history, the block count or any unit. A swap is taken only by an accepted
+``smp_start`` word.
 
 Misframed blocks (release 1.1)
 ------------------------------
@@ -159,8 +161,8 @@ missing one lets the index run on to its saturation at 127. Release 1.1 counts s
 clocks and memories are the same as in release 1.0 for every input.
 
 A block is open while the path is running, from an accepted ``smp_start`` word until the next accepted ``smp_start`` word, a core
-reset, or the path stopping (CTRL.SAMPLE_EN cleared). A well-framed block holds exactly 66 accepted words, index 0 to 65. A block
-is misframed when
+reset, or the path stopping after CTRL.SAMPLE_EN is cleared. A well-framed block holds exactly 66 accepted words, index 0 to
+65. A block is misframed when
 
 * an accepted ``smp_start`` word closes it while its last word had an index below 65 (a short block), or
 * an accepted word without ``smp_start`` would take index 66 (a long block: the start that was due did not come).
@@ -194,6 +196,74 @@ Address    Name         Type   Reset        Fields
 =========  ===========  =====  ===========  =====================================================================
 
 In release 1.0, EVENTS[8] and the address 0x00B read zero, as every unmapped bit does.
+
+Stop at the block boundary (release 1.4)
+----------------------------------------
+
+Up to release 1.3, clearing CTRL.SAMPLE_EN stops the sample path at once, so the open block ends short and the lane combiner
+gets fewer than 64 decision words after its last ``dec_start``. The FEC counts that as a lost frame every time firmware stops a
+slice. Release 1.4 lets the open block finish first. While SAMPLE_EN stays 1, decisions, latency, throughput, ports, clocks,
+memories and every cycle are those of release 1.3.
+
+The path is stopping while it is running and SAMPLE_EN is 0. Let edge e be the edge at which the write that clears SAMPLE_EN
+takes effect, c + 3 or c + 4 as for every CTRL write. Words sampled before edge e are accepted as with SAMPLE_EN set. From
+edge e a stopping path
+
+* accepts a word with ``smp_valid`` 1 and ``smp_start`` 0 only while the open block's last accepted index is below 65, so it
+  takes the rest of a well-framed block and nothing beyond it,
+* stops at the edge after its last accepted index reaches 65 or more, which is at edge e itself when the write finds the path
+  between blocks (last index 65) or in a long block,
+* stops at the edge after a word with both ``smp_valid`` and ``smp_start`` 1, which it does not accept.
+
+A word that is not accepted is dropped as before. The start word that ends a stop therefore takes no swap, starts no burst,
+does not count in BLOCKS and closes no block. A cycle with ``smp_start`` 1 and ``smp_valid`` 0 is idle: it neither ends a
+stop nor is accepted. Idle cycles do not end a stop either, so a stopping path whose stream pauses waits, still running, for
+the rest of its block or for a start word.
+
+=====================================  =====================================  =========================================
+Last accepted index before edge e      Words accepted from edge e             The path stops
+=====================================  =====================================  =========================================
+0 to 64                                without ``smp_start``, up to index 65  after index 65, or at a start word
+65 or more                             none                                   at edge e
+path not running                       none                                   nothing changes
+=====================================  =====================================  =========================================
+
+For example, with blocks sent back to back and the word of index 30 sampled at edge c + 2, words of index 31 to 65 are
+accepted at edges c + 3 to c + 37, and the start word of the next block at edge c + 38 is dropped and stops the path. With
+index 65 at edge c + 2, the start word at c + 3 is dropped and the path stops. Where the synchronizer resolves late (edge
+e = c + 4) that start word is accepted instead and opens a block, which then runs to its index 65.
+
+Other events while the path is stopping:
+
+* SAMPLE_EN set again leaves the path running from the edge at which that write takes effect. No word is lost and no block
+  opens: the next word without ``smp_start`` takes the next index, and a start word closes the block as usual. Set after the
+  path has stopped, SAMPLE_EN works as in release 1.3, and words are dropped until the next start word.
+* A swap requested or a burst armed waits, as in release 1.3, for the first ``smp_start`` word accepted after SAMPLE_EN is
+  set again. Firmware need not wait for RUNNING to clear before asking for either.
+* A core reset stops the path at once, at edge 4 of the reset, and CTRL returns to 0 (see Resets).
+* A register-domain reset leaves the stop going on, because the path and CTRL are in the core. A CTRL write cut by it may or
+  may not be performed.
+* Clearing SAMPLE_EN again changes nothing, and neither does clearing it while the path waits for a start word.
+
+STATUS.RUNNING stays 1 while the path is stopping and clears when it stops. It only reports the state. RUNNING takes its new
+value within three core edges of edge n, the edge that sampled the word of index 65 or the start word that ends the stop (n is
+edge e for a stop at edge e). A read sees it as it sees FRAMING, so a read whose edge c is n - 3 or earlier returns RUNNING 1,
+and one whose edge c is n + 1 or later returns 0.
+
+Misframed blocks are judged as in release 1.1, and a stop never counts one. A block that a stop ends at index 65 is well
+framed, and the lane gets exactly 64 decision words after its ``dec_start``. A block that a start word ends while the path is
+stopping ends by the path stopping, so it is not judged, and it gives only the decision words of its kept words. A block that
+was already long when SAMPLE_EN was cleared was counted at its word of index 66. When SAMPLE_EN is set again while the path is
+stopping, the block stays open and is judged when it closes.
+
+=========  ===========  =====  ===========  =====================================================================
+Address    Name         Type   Reset        Fields
+=========  ===========  =====  ===========  =====================================================================
+0x002      STATUS       RO     0x200        [9] BOUNDARY_STOP, 1, added to the bits of release 1.0
+=========  ===========  =====  ===========  =====================================================================
+
+BOUNDARY_STOP is a constant. It reads 0 up to release 1.3, so firmware can tell a slice that stops at the block boundary
+from one that stops at once.
 
 Decision output
 ---------------
@@ -285,9 +355,10 @@ Address    Name         Type   Reset        Fields
 =========  ===========  =====  ===========  =====================================================================
 0x000      ID           RO     0x52584551   identity
 0x001      CTRL         RW     0x0          [0] SAMPLE_EN, [1] CAPTURE_EN, [2] ADAPT_EN, [3] HIST_EN
-0x002      STATUS       RO     0x0          [0] KERNEL_VALID, [1] SWAP_BUSY, [2] SWAP_READY, [3] RUNNING, [4] BURST_ACTIVE
+0x002      STATUS       RO     0x200        [0] KERNEL_VALID, [1] SWAP_BUSY, [2] SWAP_READY, [3] RUNNING, [4] BURST_ACTIVE
                                             (armed or active), [5] HIST_CLEARING, [6] ADAPT_BUSY, [7] SNAP_FULL0,
-                                            [8] SNAP_FULL1
+                                            [8] SNAP_FULL1, [9] BOUNDARY_STOP (from release 1.4; earlier releases
+                                            read 0 and reset to 0x0)
 0x003      EVENTS       W1C    0x0          [0] SWAP_REFUSED, [1] SWAP_TAKEN, [2] TAP_SATURATED, [3] WINDOW_REFUSED,
                                             [4] BURST_REFUSED, [5] BURST_DONE, [6] CAPTURE_SKIPPED, [7] HIST_SKIPPED
 0x004      SWAP         RW     0x0          [2:0] SET; a write with [31] set requests a swap ([31] reads 0)

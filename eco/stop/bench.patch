@@ -9,17 +9,18 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
  
    localparam logic [31:0] SWAP_REFUSED = 32'h01;
    localparam logic [31:0] SWAP_TAKEN = 32'h02;
-@@ -266,16 +267,17 @@
+@@ -265,17 +266,17 @@
+   endfunction
  
    // A step holds the operation, its argument, and FRAMING.COUNT and the flags once it is done. The last step gives the
-   // number of kept decision words.
-+  // The STATUS and EVENTS steps carry the value that the model reads as their argument.
+-  // number of kept decision words.
++  // number of kept decision words. The STATUS and EVENTS steps carry the value that the model reads as their argument.
    typedef enum logic [7:0] {
      OP_READ, OP_BLOCK, OP_WORDS, OP_STARTS, OP_STOP, OP_RUN, OP_SWAP, OP_CORE_RESET, OP_REGISTER_RESET, OP_CLEAR,
      OP_WRITE, OP_RACE, OP_CLEAR_RACE, OP_READ_RESET, OP_CORE_RESET_LIVE, OP_STOP_LIVE, OP_RUN_LIVE, OP_CORE_RESET_READ,
 -    OP_READ_RESET_HELD, OP_RUN_STARTS, OP_END
 +    OP_READ_RESET_HELD, OP_RUN_STARTS, OP_STATUS, OP_EVENTS, OP_IDLE_START, OP_BURST, OP_BURST_CHECK, OP_STOP_BLOCKS,
-+    OP_RESET_WORDS, OP_END
++    OP_RESET_WORDS, OP_RUNNING_RACE, OP_END
    } step_op_t;
  
    // step flags
@@ -29,7 +30,7 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
  
    // words at the pins in the steps that meet a CTRL write or a core reset
    localparam int STOP_WINDOW = 48;
-@@ -284,34 +286,66 @@
+@@ -284,34 +285,67 @@
    localparam int RESET_READ_LEAD = 8;       // start words before the core reset that meets a read
    localparam int RESET_HELD_WORDS = 200;    // start words around a read held through a register reset
    localparam int RUN_DROPPED = 10;          // start words sampled before edge c + 3 of the write that sets SAMPLE_EN
@@ -41,11 +42,12 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
 +  localparam int STOP_EDGE = 2;             // words after edge c that a CTRL write finds under the old SAMPLE_EN
 +  localparam int BLOCKS_WINDOW = 80;        // back-to-back block words after edge c + 2 of the write that clears SAMPLE_EN
 +  localparam int BURST_BANK = 1;
++  localparam int RACE_LEAD = 31;            // words of each block of a STATUS read that meets the end of a stop
 +
 +  // A step list with words at the pins around a CTRL write has a second set of files for the write taking effect at
 +  // edge c + 4, where the synchronizer resolves late.
 +  localparam int STEP_LINES = 256;
-+  localparam int STEP_KEPT_WORDS = 4096;
++  localparam int STEP_KEPT_WORDS = 8192;
 +  localparam int STEP_BLOCKS = 128;
 +  logic [51:0] step_file [2][STEP_LINES];
 +  logic [19:0] step_decision_file [2][STEP_KEPT_WORDS];
@@ -118,7 +120,7 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
    endfunction
  
    function automatic logic [47:0] file_samples(int word);
-@@ -346,110 +380,135 @@
+@@ -346,110 +380,142 @@
      if (kept != file_words / BLOCK_WORDS * 64) fail($sformatf("stream gives %0d kept words", kept));
    endfunction
  
@@ -126,8 +128,9 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
    function automatic bit step_start(step_op_t op, int word);
      case (op)
 -      OP_WORDS, OP_RUN_LIVE: return 0;
+-      OP_BLOCK, OP_STOP_LIVE: return word == 0;
 +      OP_WORDS, OP_RUN_LIVE, OP_RESET_WORDS: return 0;
-       OP_BLOCK, OP_STOP_LIVE: return word == 0;
++      OP_BLOCK, OP_STOP_LIVE, OP_RUNNING_RACE: return word == 0;
 +      OP_STOP_BLOCKS: return word % BLOCK_WORDS == 0;
        default: return 1;
      endcase
@@ -245,16 +248,23 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
 +          replay_words(file, late, model, op, RESET_READ_LEAD, sent, kept);
            model.core_reset();
 -          replay_words(name, model, op, CORE_RESET_WORDS, sent, kept);
-+          replay_words(file, late, model, op, CORE_RESET_WORDS, sent, kept);
-         end
+-        end
 -        OP_READ_RESET_HELD: replay_words(name, model, op, RESET_HELD_WORDS, sent, kept);
 -        OP_RUN_STARTS: begin
 -          replay_words(name, model, op, RUN_DROPPED, sent, kept);
 -          model.set_sample_en(1);
 -          replay_words(name, model, op, RUN_WORDS - RUN_DROPPED, sent, kept);
--        end
++          replay_words(file, late, model, op, CORE_RESET_WORDS, sent, kept);
+         end
 -        default: fail($sformatf("%s_steps.hex line %0d: unknown operation %0d", name, line, op));
 +        OP_READ_RESET_HELD: replay_words(file, late, model, op, RESET_HELD_WORDS, sent, kept);
++        OP_RUNNING_RACE:
++          for (int trial = 0; trial < argument; trial++) begin
++            replay_words(file, late, model, op, RACE_LEAD, sent, kept);
++            model.set_sample_en(0);
++            replay_words(file, late, model, op, BLOCK_WORDS - RACE_LEAD, sent, kept, RACE_LEAD);
++            model.set_sample_en(1);
++          end
 +        default: fail($sformatf("%s_steps.hex line %0d: unknown operation %0d", file, line, op));
        endcase
 -      if (op == OP_CORE_RESET || op == OP_CORE_RESET_LIVE || op == OP_CORE_RESET_READ) lag = 0;
@@ -298,7 +308,7 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
        end
        sent++;
      end
-@@ -536,13 +595,16 @@
+@@ -536,13 +602,16 @@
      rxeq_word word;
      int file_index;
      if ((rst_core_n !== 1'b1 && core_reset_acts < 0) || smp_valid !== 1'b1) return;
@@ -316,7 +326,7 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
      word = sb.take(smp_data, smp_start === 1'b1);
      note_word(word, cycle);
      if (smp_start === 1'b1) start_edges.push_back(cycle);
-@@ -691,12 +753,78 @@
+@@ -691,12 +760,79 @@
                       sync_on_time, sync_first_on_time, sync_late, sync_first_late));
    endfunction
  
@@ -377,7 +387,8 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
 +        break;
 +      end
 +    blocks = "";
-+    foreach (step_block_words[i]) if (step_block_words[i] != 64) blocks = {blocks, $sformatf(" %0d:%0d", i, step_block_words[i])};
++    foreach (step_block_words[i])
++      if (step_block_words[i] != 64) blocks = {blocks, $sformatf(" %0d:%0d", i, step_block_words[i])};
 +    $display("%s: %0d decision words after %0d dec_start words, blocks not of 64:%s", name, step_outputs,
 +             step_block_words.size(), blocks);
 +  endfunction
@@ -395,7 +406,7 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
        word = sb.take(held_inputs[i][47:0], held_inputs[i][48]);
        note_word(word, held_input_edges[i]);
        if (!word.kept) continue;
-@@ -1160,7 +1288,6 @@
+@@ -1160,7 +1296,6 @@
      // MISFRAMED-BLOCK STEPS
  
      int step_word = 0;
@@ -403,7 +414,7 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
  
      function automatic logic [47:0] step_samples();
        return file_samples(step_word % STREAM_WORDS);
-@@ -1309,16 +1436,80 @@
+@@ -1309,16 +1444,80 @@
          end
        join
        reg_expect(BLOCKS, 32'd0, 32'hFFFFFFFF, "start words around a core reset and its release");
@@ -491,7 +502,7 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
        drain();
        plan_access(9, edge_c);
        deferring = 1;
-@@ -1340,44 +1531,42 @@
+@@ -1340,44 +1539,42 @@
        idle(LATENCY + 4);
        deferring = 0;
        check_plan("CTRL write", edge_c);
@@ -569,7 +580,7 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
      endtask
  
      // A core reset whose pin falls so that edge c of a FRAMING read is edge reset_edge of the reset, with a start word
-@@ -1542,11 +1731,12 @@
+@@ -1542,11 +1739,12 @@
        held_input_edges.delete();
      endtask
  
@@ -584,7 +595,7 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
        fork
          begin
            repeat (2) @(posedge clk_reg);
-@@ -1562,10 +1752,24 @@
+@@ -1562,10 +1760,65 @@
            idle(1);
          end
        join
@@ -595,6 +606,47 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
          fail($sformatf("bench error: CTRL write answered at edge %0d, after the last word", reg_answer_cycle));
 -      sb.set_sample_en(1);
 +      judge_ctrl_write($sformatf("%s, words without a start", what), edge_c, 1);
++    endtask
++
++    // Trial t ends a stop with the word of index 65 at edge n = c + 4 - t of a STATUS read. The read returns RUNNING
++    // as it stands after edge c + 2 or c + 3, and RUNNING clears within three edges of n, so the read must return 1
++    // where n is c + 3 or later and 0 where n is c - 1 or earlier.
++    task running_races(string what, int trials);
++      logic [31:0] seen;
++      longint edge_c;
++      int placed;
++      for (int trial = 0; trial < trials; trial++) begin
++        placed = 4 - trial;
++        send_step_words(OP_BLOCK, RACE_LEAD);
++        set_ctrl(32'd0);
++        plan_access(5, edge_c);
++        fork
++          begin
++            repeat (4) @(posedge clk_reg);
++            reg_accept_cycle = -1;
++            reg_rd(STATUS, seen);
++          end
++          begin
++            send_at(edge_c + placed - (BLOCK_WORDS - RACE_LEAD - 1), step_samples(), 0);
++            step_word++;
++            for (int i = 1; i < BLOCK_WORDS - RACE_LEAD; i++) begin
++              send(step_samples(), 0);
++              step_word++;
++            end
++            idle(1);
++          end
++        join
++        check_plan("STATUS read", edge_c);
++        if ((seen & ~RUNNING) !== (KERNEL_VALID | BOUNDARY_STOP) || (placed >= 3 && !seen[3]) || (placed <= -1 && seen[3]))
++          fail($sformatf("%s: STATUS read with the stop ending at edge %s: read %08h, expected %08h, RUNNING %s", what,
++                         from_c(placed), seen, KERNEL_VALID | BOUNDARY_STOP,
++                         (placed >= 3) ? "1" : (placed <= -1) ? "0" : "either"));
++        if (placed >= 0 && placed <= 2)
++          $display("stop ending at edge %s of a STATUS read: free edge, RUNNING read %0d", from_c(placed), seen[3]);
++        else
++          $display("stop ending at edge %s of a STATUS read: RUNNING read %0d", from_c(placed), seen[3]);
++        set_ctrl(SAMPLE_EN);
++      end
 +    endtask
 +
 +    // Idle cycles whose smp_start is 1
@@ -610,7 +662,7 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
      endtask
  
      task test_steps(string name);
-@@ -1573,17 +1777,15 @@
+@@ -1573,17 +1826,15 @@
        step_op_t op;
        int argument;
        int first_decision;
@@ -630,7 +682,7 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
        for (int line = 0; line < step_count; line++) begin
          op = step_op(line);
          argument = step_argument(line);
-@@ -1608,9 +1810,9 @@
+@@ -1608,9 +1859,9 @@
              core_reset_release();
              check_framing($sformatf("%s, first access after the core reset", what), 1);
            end
@@ -642,16 +694,17 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
              repeat (5) @(posedge clk_reg);
              reg_reset_release();
              check_framing($sformatf("%s, first access after the register reset", what), 1);
-@@ -1618,7 +1820,7 @@
+@@ -1618,7 +1869,8 @@
  
            OP_CLEAR: begin
              reg_wr(EVENTS, 32'hFF);
 -            reg_expect(EVENTS, sb.misframed ? MISFRAMED : 32'd0, MISFRAMED, "after a write of ones to bits 7 to 0");
-+            reg_expect(EVENTS, sb.misframed ? MISFRAMED : 32'd0, MISFRAMED | 32'hFF, "after a write of ones to bits 7 to 0");
++            reg_expect(EVENTS, sb.misframed ? MISFRAMED : 32'd0, MISFRAMED | 32'hFF,
++                       "after a write of ones to bits 7 to 0");
              reg_wr(EVENTS, MISFRAMED);
              clear_access = reg_accept_cycle;
              sb.misframed = 0;
-@@ -1629,24 +1831,49 @@
+@@ -1629,24 +1881,51 @@
            OP_READ_RESET: read_cut_by_reset(what, argument);
            OP_CORE_RESET_LIVE: core_reset_with_words(what, argument);
            OP_STOP_LIVE: stop_with_words(what, argument);
@@ -662,6 +715,7 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
            OP_READ_RESET_HELD: read_held_through_reset(what, argument - 2);
            OP_RUN_STARTS: run_with_starts(what);
 +          OP_IDLE_START: idle_starts(argument);
++          OP_RUNNING_RACE: running_races(what, argument);
 +
 +          // SWAP_BUSY clears once the copy of a taken swap is written, which takes some cycles
 +          OP_STATUS: begin
@@ -678,6 +732,7 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
 +            sb.burst_left = argument;
 +            sb.burst_next = 0;
 +          end
++
 +          // the first and last entries of the burst, and every sixteenth
 +          OP_BURST_CHECK: begin
 +            logic [255:0] entry;
@@ -710,7 +765,7 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
      task test_framing();
        test_steps("framing");
        drain();
-@@ -1655,6 +1882,12 @@
+@@ -1655,6 +1934,12 @@
        core_reset_release();
        core_cycles(10);
        test_steps("framing_resets");
@@ -723,7 +778,7 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
      endtask
  
      // TESTS
-@@ -1690,7 +1923,8 @@
+@@ -1690,7 +1975,8 @@
        end
        drain();
  
@@ -733,7 +788,7 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
        reg_expect(BLOCKS, 32'(STREAM_BLOCKS + 16), 32'hFFFFFFFF, "BLOCKS");
        poll(ROUNDS, 32'hFFFF, 32'd6, 20, "adaptation rounds after 96 blocks with N = 16");
        poll(ROUNDS, 32'hFFFF0000, 32'h10000, 200, "histogram level updates after 96 blocks");
-@@ -1845,7 +2079,7 @@
+@@ -1845,7 +2131,7 @@
        // reset values and register rules
        reg_expect(ID, 32'h52584551, 32'hFFFFFFFF, "ID");
        reg_expect(CTRL, 32'h0, 32'hFFFFFFFF, "CTRL reset");
@@ -742,7 +797,7 @@ diff -ruN a/tb/rxeq_tb.sv b/tb/rxeq_tb.sv
        reg_expect(EVENTS, 32'h0, 32'hFFFFFFFF, "EVENTS reset");
        reg_expect(SWAP, 32'h0, 32'hFFFFFFFF, "SWAP reset");
        reg_expect(CAPTURE, 32'h7F00, 32'hFFFFFFFF, "CAPTURE reset");
-@@ -1955,7 +2189,7 @@
+@@ -1955,7 +2241,7 @@
        join
        drain();
        reg_expect(CTRL, 32'h0, 32'hFFFFFFFF, "CTRL after core reset");
