@@ -150,9 +150,8 @@ foreach pin $stop_moved {
   $iterm connect $enable_n
 }
 
-# STATUS[9] is set in the DECODE cycle of a read of STATUS, beside the answer of release 1.3.
-set status_high [$block findNet spare_g${status_group}_hi]
-if {$status_high eq "NULL"} { error "group $status_group has no tie-high net" }
+# STATUS[9] is set in the DECODE cycle of a read of STATUS, beside the answer of release 1.3. The answer takes both
+# inputs of the AO22's second pair, since a tie cell may drive free spares alone.
 if {$nibble_polarity} {
   set nibble [net_of $nibble_name]
 } else {
@@ -162,7 +161,7 @@ if {$nibble_polarity} {
 wire $status_ao22 A1 [net_of $control_read_name]
 wire $status_ao22 A2 $nibble
 wire $status_ao22 B1 $rdata_next
-wire $status_ao22 B2 $status_high
+wire $status_ao22 B2 $rdata_next
 touch $rdata_next
 $rdata_input disconnect
 $rdata_input connect [output_net $status_ao22 stop_rdata_status]

@@ -32,10 +32,10 @@ endef
 
 # The copies are cut from the chains that the scan check traces on the intact netlist, which must pass it.
 define spare_intact
-	@test -f $(SPARE_DEF) -a -f $(SPARE_NETLIST) || { echo "FAIL: no 1.3 layout $(SPARE_DEF) and $(SPARE_NETLIST)"; exit 1; }
+	@test -f $(SPARE_DEF) -a -f $(SPARE_NETLIST) || { echo "FAIL: no layout $(SPARE_DEF) and $(SPARE_NETLIST)"; exit 1; }
 	@mkdir -p $(SPARE_BAD)
 	@$(OWN_ENV) bash $(OWN_SCRIPTS)/scan_sim.sh $(SPARE_NETLIST) $(SPARE_BAD)/intact > $(SPARE_BAD)/intact.log 2>&1 \
-	  || { cat $(SPARE_BAD)/intact.log; echo "FAIL: the intact 1.3 netlist fails the scan check"; exit 1; }
+	  || { cat $(SPARE_BAD)/intact.log; echo "FAIL: the intact netlist fails the scan check"; exit 1; }
 endef
 
 .PHONY: spare-check-unchained-bad spare-check-driven-bad
