@@ -321,3 +321,64 @@ requirements, the 1.2 layout, its clock tree and the own checks. The plan was ch
        the ungated clk_core tree at the core register block and the gate enables.
      - spare report (``spare_g14`` on ``clknet_leaf_0_clk_reg``, ``spare_g24`` and ``spare_g16`` on ungated clk_core
        leaves); crossings check of the 1.3 sign-off and of the trial
+
+Release 1.4 review
+------------------
+
+The plan's release 1.4 section (the sample path stops at the block boundary, made by metal alone on the 1.3 layout) was
+read against the requirements, the interface specification, the input module and register block with the 1.1 patch, and
+the 1.3 spare and trial records. The plan was changed for each finding.
+
+The bench steps named below belong to the ``stop`` step list (``STOP_STEPS`` in ``model/make_cases.py`` of the patched
+copy, from ``eco/stop/model.patch``), which the ``framing`` run of the patched bench (``eco/stop/bench.patch``) drives
+after the two 1.1 lists. All twelve runs pass on the patched copy at 0.909 ns in ``signoff run
+signoff/rxeq_1100_stop.toml --only lock,design,bench -j 4``, with the patches of commit 404d5af. The hand mutants are
+copies of the patched RTL with one edit each, run through the whole bench (verification note, Release 1.4 runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The enable read the start flag from the pin register alone. A stop asked at index 30, then an idle cycle with
+       ``smp_valid`` 0 and ``smp_start`` 1, cleared ``running``, so words 31 to 65 were refused and the FEC got 29
+       decision words, the lost frame that 1.4 is meant to remove. Read from the port instead, back-to-back blocks refuse
+       word 65.
+     - medium
+     - The start term uses the stage-1 registers, so the path stops only when ``s1_valid`` and the registered start are
+       both 1. A start flag without ``smp_valid`` neither ends a stop nor is accepted.
+     - ``stop`` steps ``idle_start`` (start flags on idle cycles before and in the middle of the rest of a stopping
+       block) and ``stop_blocks`` (back-to-back blocks with index 0, 1, 30, 64 and 65 at edge c + 2 of the write). The
+       hand mutant with the start read from the pin register alone fails ``framing`` (STATUS read ``00000201`` for
+       ``00000209`` after the idle start flags). The 1.4 sign-off's equiv and rtl checks, against the patched RTL and
+       its fresh synthesis (``runs/stop-signoff.rst``)
+   * - U2
+     - The plan's text kept a long block (last index 70) stopping until a word was refused, so SAMPLE_EN set again six
+       edges later would take word 71, where the RTL stops at the next edge and refuses it. Between blocks (last index
+       65) the text held RUNNING at 1 until the next start, and the RTL clears it at once. A model written from the text
+       fails against the RTL.
+     - medium
+     - The path stops at the edge after its last accepted index reaches 65 or more, which is at once for a stop asked
+       between blocks or in a long block.
+     - ``stop`` steps with the stream paused: a stop after an exact block and after a 70-word block, each followed by
+       SAMPLE_EN set again and three words without a start, which must be dropped, and STATUS read against the model.
+       ``stop_live`` with index 69 at edge c. Hand mutants ``last_index < 66`` and ``last_index < 64`` fail ``framing``
+       and ``framing_meetings``, and the drawn mutant #108 (the index compare stuck at 1) is caught by
+       ``framing_meetings``
+   * - U3
+     - Firmware had to wait for RUNNING to clear before a swap or burst. With the stream stalled at index 40 RUNNING
+       stays 1, and the only way out was a core reset, which clears FRAMING.COUNT and CTRL and leaves no set loaded. The
+       wait served nothing, since a swap or burst takes effect only at an accepted ``smp_start``.
+     - medium
+     - The wait is dropped. A swap or burst asked for while stopping waits, as in 1.3, for the first ``smp_start``
+       accepted after SAMPLE_EN is set again, and RUNNING only reports the state.
+     - ``stop`` steps: a swap of set 3 and an 80-word burst asked while stopping with the stream paused, STATUS and
+       EVENTS read after every stage, the start word that ends the stop taking neither, and both taken by the first
+       start after SAMPLE_EN is set again (13 burst entries read back). A swap asked while stopping with SAMPLE_EN set
+       again before the boundary, taken by the closing start. The hand mutant without the start term fails
+       ``framing`` (EVENTS read ``00000102`` after the start word that ends the stop)

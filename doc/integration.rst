@@ -315,3 +315,37 @@ their outputs are open, so the netlist's function and the timing models' arcs ar
 views of 1.3 like those of 1.2. The 70 spare flops are sinks of the clock tree and move the mean arrival at the clk_core
 port registers by 0.2 ps at SS (210.06 to 210.25 ps); their 840 cells add 0.05 mW to the power on the bench's workload.
 A metal-only change later keeps the base layers of this release and changes wires and vias only.
+
+Stop at the block boundary (release 1.4)
+----------------------------------------
+
+Release 1.4 is a metal revision of the 1.3 layout. Nine of its spare cells are taken into use and 23 nets are routed
+again, and every other cell, its place and the fill stay. Nothing changes at the ports: outline, ports, pin positions, pin
+order, supply straps and the abstract's footprint are those of 1.3, and the base layers are those of 1.3 as well, which
+the sign-off's frozen check holds against the 1.3 layout. No spare flop is used and no clock net changes, so the clock
+tree is that of 1.3. The netlist and the parasitics differ at the changed nets, so the top takes the hand-off views that
+``make stop-views`` writes from the 1.4 layout with the scripts of 1.0, timing models included.
+
+For firmware the change is in how the sample path stops (interface specification, "Stop at the block boundary (release
+1.4)"):
+
+=========  ===========  =====  ======================================================================================
+Address    Name         Type   Use by firmware
+=========  ===========  =====  ======================================================================================
+0x001      CTRL         RW     [0] SAMPLE_EN: clearing it lets the open block finish, and the path then stops
+0x002      STATUS       RO     [3] RUNNING: stays 1 while the path is stopping; [9] BOUNDARY_STOP: reads 1 from
+                               release 1.4 on (reset value 0x200)
+=========  ===========  =====  ======================================================================================
+
+* When SAMPLE_EN is cleared in mid-block, the path takes the rest of the block and stops after its index 65, so the lane
+  combiner gets all 64 decision words after the last ``dec_start`` and the FEC loses no frame. A start word that reaches
+  the path while it is stopping is dropped and ends the stop.
+* Firmware that serves slices of several releases reads BOUNDARY_STOP to tell a slice that stops at the block boundary
+  from one that stops at once. Firmware that compares STATUS with the values of 1.3 must mask bit 9.
+* Firmware need not wait for RUNNING to clear before a swap or a burst. Either can be asked for right after SAMPLE_EN is
+  cleared, and it waits for the first ``smp_start`` word accepted after SAMPLE_EN is set again.
+* If the stream stalls while the path is stopping, RUNNING stays 1 until the rest of the block or a start word arrives.
+  This is not a fault, and a core reset to clear it would also clear CTRL and FRAMING and leave no kernel set loaded.
+* Setting SAMPLE_EN again while the path is stopping keeps the open block going, with no word lost.
+
+While SAMPLE_EN stays 1, decisions, latency, throughput and every cycle are those of release 1.3.

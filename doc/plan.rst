@@ -376,3 +376,76 @@ A metal-only change that takes a spare flop moves its clock pin to the leaf of t
 uses, if that is another one, and stitches it into that domain's chain at a hop beside it, with a flop of its own leaf as
 its predecessor so that hold at FF holds. The trunk report, hold and the shift simulation are then run again, as the
 trial of ``runs/spares-trial.rst`` did.
+
+Release 1.4: stop at the block boundary
+---------------------------------------
+
+Clearing CTRL.SAMPLE_EN in 1.3 stops the sample path at once, so the open block ends short and the FEC behind the lane
+combiner counts a lost frame each time firmware stops a slice. In 1.4 a running path that sees SAMPLE_EN cleared is
+stopping: it takes the rest of the open block and stops at the edge after its last accepted index reaches 65, or at the
+edge after a valid start word, which it refuses. The interface specification gives the rule and its edges. With SAMPLE_EN
+held at 1 every cycle is that of 1.3.
+
+1.4 is a metal revision of the 1100 MHz grade, made on the routed 1.3 layout with spare cells and wires alone. Every cell,
+its place and the fill stay.
+
+The change in RTL
+~~~~~~~~~~~~~~~~~
+
+The RTL, model and bench changes are patches in ``eco/stop/``, applied on top of the grade's copy (the 1.1 sources and
+the grade's patches), so every file of 1.0 to 1.3 stays. The input module takes an effective enable in place of
+SAMPLE_EN, both for accepting a word and for clearing ``running``::
+
+    enable = sample_en | (running & !(s1_valid & start_pin) & (last_index < 65))
+
+The start term reads the stage-1 registers, so a start flag without a valid word neither ends a stop nor is accepted.
+STATUS[9] BOUNDARY_STOP reads 1. No register is added, so the change needs no spare flop and touches no clock net.
+
+The cut
+~~~~~~~
+
+``eco/stop_cut.py`` finds the cut in the routed 1.3 netlist by the logic function of its nets, evaluated over the registers
+they depend on, so that it does not rest on synthesis names:
+
+* the output pins of the SAMPLE_EN register whose logic reaches a register of the input module move to the new enable.
+  The CTRL read data, the register's own hold path and its scan path stay. Of the moving pins, one whose cell gives the
+  same output with either enable stays as well: where a cell already needs a valid start word in the stage-1 registers the
+  stop term is 0. That keeps the start-word path (swap and kernel store take) on SAMPLE_EN, which a first trial showed to
+  be the slowest load (below);
+* two nets of the 1.1 misframed-block logic that detect ``last_index[5:0]`` at zero are reused, with ``last_index[6]``
+  taken from its register;
+* for STATUS[9], the register block's read of the control space in the DECODE cycle and its decode of address nibble 2
+  are found as nets, and the answer is ORed into ``rdata_core[9]`` beside the old read data.
+
+Spares and timing
+~~~~~~~~~~~~~~~~~
+
+``eco/stop.tcl`` takes each cut's spares from the group nearest the centre of its pins that holds every kind it needs:
+
+==================  ===========  =====================================================================  ========
+Cut                 Group        Spares                                                                 Distance
+==================  ===========  =====================================================================  ========
+effective enable    spare_g16    2 NOR2 (start word, running), 2 NAND2 (index below 65), 2 inverters,   12.2 um
+                                 AOI21 (the inverted enable)
+STATUS[9]           spare_g14    inverter (nibble 2), AO22 (old read data or the STATUS read)           19.8 um
+==================  ===========  =====================================================================  ========
+
+The nine spares drive 9 new nets, and 14 nets gain or lose a pin (10 functional nets and the tie nets of both groups):
+23 nets are routed again incrementally, and every other wire stays. The plan's budget is that count with a margin, 30.
+
+Two trials set the rules above. The first reused the 1.1 logic's smallest inverter on ``last_index[6]`` and moved the
+start-word pin as well, and left setup at -49.8 ps at ``u_kstore.take_count[2]`` (the flow's timer at SS): the inverter
+drove the new wire with a 190 ps slew. With the inverter taken from the spares and the start-word pin kept, the worst
+setup of the block is that of 1.3, and the 48 endpoints behind the change keep at least +97.5 ps setup at SS and +37.5 ps
+hold at FF (``runs/stop-change.rst``). The second tied the AO22's unused pair to its group's tie-high. The own floorplan and
+scan checks refuse a tie cell that drives a used spare, so the AO22 now takes the old read data on both inputs of that
+pair. No spare buffer was needed.
+
+Sign-off
+~~~~~~~~
+
+``signoff/rxeq_1100_stop.toml`` includes the grade's locked limits, names the patched copy's design description and the
+fresh synthesis of the patched RTL, and holds ports, pins, pin order, outline and base layers to the 1.3 layout that the
+same run rebuilds. Its goals are no cell added, removed, moved or resized and at most 30 rerouted nets. The own checks run
+on the 1.4 layout with the nine spares named in ``SPARE_USED``, and the spare report lists them with their groups. ``make
+stop-handoff`` runs it all from an empty build folder.

@@ -599,3 +599,195 @@ All twelve runs pass at 0.909 ns (``signoff run signoff/rxeq_1100.toml --only lo
 ``6f0e06b``). The workload run gives 968 decision words per 1000 cycles and a symbol latency of exactly 10 cycles, which
 the grade's goal requires. Its cycle count is 16,583, against 15,740 at 1.0 ns, because each register access of the
 workload takes more core cycles at the faster clock.
+
+Release 1.4 runs
+----------------
+
+Release 1.4 lets the open block finish when CTRL.SAMPLE_EN is cleared, and reads STATUS[9] BOUNDARY_STOP as 1, as the
+interface specification describes under "Stop at the block boundary (release 1.4)". The 1.1 bench stays as it is on the
+1.1 to 1.3 copies. The 1.4 bench, model and vectors are patches in ``eco/stop/`` (``bench.patch`` for ``tb/``,
+``model.patch`` for ``model/`` and ``tests/cases/``), which ``make stop-src`` applies to a copy of the grade's sources in
+``build/stop/src``. The bench judges the change at the ports and registers, from the specification alone.
+
+The sign-off allows twelve bench runs, and 1.1 uses them all, so ``design.json`` is not changed. The new ``stop`` step list
+runs in ``framing`` after the two 1.1 lists, and no plusarg was added.
+
+Model and vectors
+~~~~~~~~~~~~~~~~~
+
+``rxeq_model.py`` gets the stopping state, the stop rule (``stop_at_boundary``) and a STATUS read with BOUNDARY_STOP.
+``make_cases.py`` gets the ``stop`` list (``STOP_STEPS``, 192 steps) and these operations:
+
+* ``status`` and ``events``, a read of STATUS or EVENTS, judged in full against the model's value.
+* ``idle_start`` n, n idle cycles with ``smp_start`` 1 and ``smp_valid`` 0.
+* ``burst`` n, a burst of n words armed into bank 1. ``burst_check``, a read of 13 of its entries (the first 4, the last 4
+  and every sixteenth).
+* ``stop_blocks`` i, blocks sent back to back with index i at edge c + 2 of the CTRL write that clears SAMPLE_EN.
+* ``reset_words`` n, a register-domain reset with n words sent while ``rst_reg_n`` is low.
+* ``running_race`` n, n STATUS reads whose edge c meets the word of index 65 that ends a stop.
+
+Lists with CTRL writes under live words (``framing_meetings`` and ``stop``) get a second set of files, ``_late``, for a
+synchronizer that resolves at c + 4. Every list also gets a ``_blocks.hex`` file with the number of decision words after
+each ``dec_start``. The expected values of the ``framing`` and ``framing_meetings`` lists are generated again under the 1.4
+rule, and every file of ``tests/cases/`` is regenerated with the generator's header line. ``test_model.py`` has 45 tests,
+twelve of them new or rewritten for 1.4, and its independent count (``framing_counts``) follows the 1.4 rule.
+``python3 -m pytest -q -p no:cacheprovider build/stop/src/model/test_model.py`` passes all 45.
+
+What the stop list drives
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Stops with the stream paused around the write: between blocks, at index 0, 1, 30, 64 and 65, and in a long block (index
+  69).
+* Stops with words at the pins through the write. ``stop_blocks`` sends back-to-back blocks with index 0, 1, 30, 64 and 65
+  at edge c + 2. ``stop_live`` sends one block without a start from index 29, 63 and 69 at edge c. Each is judged against
+  the write acting at c + 3 and at c + 4, and the decision words must match one of them.
+* A start word while stopping, which is dropped, takes no swap and starts no burst.
+* Idle cycles with a start flag, before and in the middle of the rest of a stopping block (review finding U1).
+* SAMPLE_EN set again while stopping. The block goes on and is judged when it closes (well framed, long or short).
+  SAMPLE_EN is also set again after a stop at index 65 and after a stop in a long block, where the words are dropped (U2).
+* A swap and an 80-word burst asked for while stopping, with the stream paused, and STATUS and EVENTS read after every
+  stage. The start word that ends the stop takes neither, and the first start after SAMPLE_EN is set again takes both. A
+  second group sets SAMPLE_EN again before the boundary, and the closing start takes the swap (U3).
+* A quiet core reset and a register-domain reset while stopping.
+* A RUNNING race of seven trials that places the index-65 word from edge c + 4 down to c - 2 of a STATUS read.
+
+Checks
+~~~~~~
+
+* Each of the 31 STATUS reads of the list is checked in full against the model, BOUNDARY_STOP included.
+* A pin-level monitor compares every decision word with the next line of the model's decision file, on top of the
+  scoreboard, and the words after each ``dec_start`` are counted against ``_blocks.hex``.
+* FRAMING.COUNT and MISFRAMED are checked after every step.
+* The ``stop`` steps and the 1.1 steps ``stop_live`` and ``run_live`` judge the write at c + 3 and at c + 4 against the
+  scoreboard. The flag [2] allowance and the removal of cut words described for the 1.1 bench are replaced by the exact
+  ``_late`` files. A ``clear`` step now also requires EVENTS[7:0] to read 0.
+* The STATUS values expected in ``resets``, ``workload`` and the core reset with words include BOUNDARY_STOP (reset value
+  0x200).
+
+In the race, RUNNING read 1 for a word at edge c + 1 or later and 0 for a word at edge c or earlier, so it cleared at edge
+n + 2, inside the three edges that the specification allows.
+
+Results
+~~~~~~~
+
+``signoff run signoff/rxeq_1100_stop.toml --only lock,design,bench -j 4 --out build/signoff-stop-bench-b20`` passes the
+lock and design checks and all 16 bench items, with every one of the twelve runs giving ``BENCH PASS`` at 0.909 ns. The
+twelve runs take 10.29 s of simulation together, and ``framing`` takes 119 us of simulated time and 5.7 s of wall time. The
+workload gives 968 decision words per 1000 cycles and a symbol latency of 10 cycles, as in release 1.2.
+
+The mutant runs below also ran coverage: 99.6% of lines (1059 of 1063) and 99.3% of branches (419 of 422), with the same
+uncovered points in ``rxeq_hist.sv`` as in release 1.1.
+
+A DUT that stops at once
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.3 RTL stops the path at once. Built with the 1.4 bench and the sign-off's simulator command line, in a scratch
+folder, four runs failed:
+
+======================  ==================================================================================================
+Run                     First failure
+======================  ==================================================================================================
+``workload``            ``STATUS: expected 00000209 under mask 0000021f, read 00000149``
+``resets``              ``STATUS reset: expected 00000200 ..., read 00000000``
+``framing``             ``missing decision word 04e9 due at edge 15076``, at the 1.1 list's stop at index 29 followed by 10
+                        words
+``framing_meetings``    ``OP_STOP_LIVE 10``: no decision word for the word sampled at edge 17350 with the write at c + 3
+                        or at c + 4, and the same for ``OP_RUN_LIVE``
+======================  ==================================================================================================
+
+To see every new check fail, the stop list alone was run on the 1.3 RTL with a scratch copy of the bench that allows
+100,000 errors instead of 8. It gave 695 errors:
+
+=====================================  ======  ========================================
+Check                                  Errors  First failing step
+=====================================  ======  ========================================
+STATUS against the model               31      step 0 (``006`` read for ``206``)
+decision words against the scoreboard  608     step 13
+RUNNING race                           7       step 53, RUNNING read 0 at every edge
+FRAMING read                           8       step 88
+burst entries                          1       step 130
+EVENTS read                            3       step 141
+live stop at c + 3 and c + 4           5       step 161
+count and MISFRAMED against the file   28      step 164
+decisions against the file             1       word 256
+words after ``dec_start``              3       65 ``dec_start`` words against 69
+=====================================  ======  ========================================
+
+The EVENTS check after the start word that ends a stop does not fail on this DUT, because 1.3 drops that word as well. It
+fails on the mutant without the start term below (``register 003 after stop step 121 (OP_EVENTS 0): expected 00000000
+..., read 00000102``), where the burst entries fail too.
+
+The model was tried the same way. A model that stops at once fails 8 tests against the committed vectors
+(``test_stop_finishes_the_block`` at index 0, 1, 30 and 64, ``test_sample_en_set_again_while_stopping``,
+``test_swap_asked_while_stopping_waits_for_a_start``, ``test_resets_while_stopping`` and ``test_generated_files_match``),
+and 11 with the vectors generated from it. A model that accepts the start word while stopping fails
+``test_start_word_ends_a_stop_and_takes_nothing`` and ``test_unjudged_block_ends``. A scoreboard that stops at once fails
+the agreement replay before the DUT is judged (``reference model and scoreboard disagree on STATUS at stop step 12: file
+209, scoreboard 201``).
+
+Hand mutants of the changed lines, each a copy of the patched RTL with one edit, run through the whole bench:
+
+==========================================================  ================================================
+Mutant                                                      Runs that fail
+==========================================================  ================================================
+start term dropped from the enable                          ``framing``
+start read from the pin register alone (finding U1)         ``framing`` (STATUS read ``00000201`` for ``00000209``)
+``last_index < 66``                                         ``framing``, ``framing_meetings``
+``last_index < 64``                                         ``framing``, ``framing_meetings``
+BOUNDARY_STOP read as 0                                     ``framing``, ``framing_meetings``, ``resets``, ``workload``
+==========================================================  ================================================
+
+Mutants
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 12 20
+
+   * - Command
+     - All modules
+     - Control
+     - Survivors
+   * - ``signoff run signoff/rxeq_1100_stop.toml --only lock,design,bench,coverage,mutants -j 8 --out
+       build/signoff-stop-mutants``
+     - 29 of 30 (96.7%), 2 equivalent
+     - 20 of 20
+     - #19
+   * - the same with ``--seed 2 --out build/signoff-stop-mutants-s2``
+     - 27 of 30 (90%), 2 set aside
+     - 19 of 20
+     - #7, #8, #19, #98
+
+The survivor of the default draw is the ``rxeq_gates.sv`` line 43 mutant described under Mutants, as in 1.3. The seed 2
+survivors are the four that the 1.1 section lists with their tests and reasons (``rxeq_pkg.sv`` line 85,
+``rxeq_adapt_datapath.sv`` line 93, ``rxeq_sync.sv`` line 15, and ``rxeq_regs.sv`` line 191, which is line 189 there,
+moved by the two lines of the patch). None of them is in 1.4 logic, and no new test was written for them.
+
+The patch changes ``rxeq_input.sv`` lines 40 to 49, 51, 57, 64 and 65 and ``rxeq_regs.sv`` lines 78, 79, 280 and 281. The
+default draw put #108 on ``rxeq_input.sv`` line 48 (``last_index < 7'd65`` stuck at 1 in the enable), caught by
+``framing_meetings``. The seed 2 draw put #17 on line 51 (``start_pin & (kernel_valid | swap_ready)`` stuck at 1 in
+``acc_valid``), caught by ``resets``. No drawn mutant landed on the BOUNDARY_STOP lines, which the hand mutant above covers.
+
+What the 1.4 runs do not check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* No run was late. Every access that showed the synchronizer found it resolving at c + 3, as in 1.1. The ``_late`` files
+  of ``framing_meetings`` and ``stop`` are checked against the scoreboard's replay and against ``framing_counts``, but
+  never against a DUT, and the bench's path that switches to them has not run.
+* The specification bounds the edge at which RUNNING clears (within three core edges of n) and does not fix it. The race
+  covers only a stop ended by the word of index 65. A stop ended by a start word, or at edge e, has RUNNING checked only
+  with the stream idle.
+* The core reset while stopping is quiet, after a drain, with no words in flight. The register-domain reset has words at
+  the pins. A CTRL write cut by a register-domain reset while stopping is not driven, and the specification leaves its
+  outcome free.
+* The burst check reads 13 of the 80 entries.
+* A swap or burst asked for while stopping is driven only by quiet register steps, never with words at the pins during
+  the SWAP or BURST write.
+* ``framing_counts`` gives the same counts for a model that stops at once on ``framing_meetings``, so it cannot tell the
+  two rules apart there. The decision files do.
+* The sign-off's gate-level runs were not part of these runs.
+
+The bench holds to these choices of the specification: the start word that ends a stop does not count in BLOCKS, clearing
+SAMPLE_EN while the path waits for a start changes nothing, a register-domain reset lets the stop go on, and a block that a
+start word ends while stopping gives only its kept words and is not judged. With back-to-back blocks and index 65 at edge
+c + 2, a write acting at c + 4 lets the next start word open one more block, which runs to its index 65.
