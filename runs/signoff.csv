@@ -47,6 +47,22 @@ rxeq_1100_spares,setup_slack_ns,0.018053
 rxeq_1100_spares,synth_cells,39967
 rxeq_1100_spares,timed_endpoints,28434
 rxeq_1100_spares,wire_length_um,371360
+rxeq_1100_stop,bench_cycles,16583
+rxeq_1100_stop,bench_decisions_per_kcycle,968
+rxeq_1100_stop,bench_latency_cycles,10
+rxeq_1100_stop,cell_area_um2,6774.31
+rxeq_1100_stop,core_area_um2,25334.2
+rxeq_1100_stop,die_area_um2,26041
+rxeq_1100_stop,excepted_endpoints,332
+rxeq_1100_stop,exceptions,26
+rxeq_1100_stop,hold_slack_ns,0.008934
+rxeq_1100_stop,max_delays_ns,1.909
+rxeq_1100_stop,period_ns,0.909
+rxeq_1100_stop,power_mw,42.2337
+rxeq_1100_stop,setup_slack_ns,0.018053
+rxeq_1100_stop,synth_cells,39738
+rxeq_1100_stop,timed_endpoints,28434
+rxeq_1100_stop,wire_length_um,371599
 rxeq_framing,bench_cycles,15740
 rxeq_framing,bench_decisions_per_kcycle,968
 rxeq_framing,bench_latency_cycles,10
