@@ -159,12 +159,13 @@ stop-record: $(STOP)/design.json
 	signoff run signoff/$(TOP)_1100_stop.toml --record
 
 # From an empty build folder: the 1.2 layout, the 1.3 spares on it and the change on that, the synthesis of the patched
-# RTL, the sign-off under the release bars, the run record's data, every own check and the views with their checks.
+# RTL, the sign-off under the release bars, the run record's data, every own check and the views with their checks. The
+# synthesis runs in the copy's own Makefile beside the layout, since two runs of this one would both renew its hashes.
 stop-handoff:
 	@rm -rf $(BUILD) $(FRAMING) $(GRADE) $(STOP)
 	@mkdir -p build
 	@$(MAKE) --no-print-directory stop-src
-	@$(MAKE) --no-print-directory stop-synth > build/handoff_stop_synth.log 2>&1 & synthesis=$$!; \
+	@$(STOP_MAKE) synth > build/handoff_stop_synth.log 2>&1 & synthesis=$$!; \
 	$(MAKE) --no-print-directory grade-stop-final; layout=$$?; \
 	wait $$synthesis || { tail -20 build/handoff_stop_synth.log; exit 1; }; \
 	test $$layout -eq 0
