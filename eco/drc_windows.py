@@ -28,7 +28,8 @@ def read_def(path):
     for entry in section.split(";\n"):
         match = re.match(r"\s*- (\S+)", entry)
         if match:
-            nets[match.group(1)] = entry
+            # The last net of the section keeps its closing semicolon.
+            nets[match.group(1)] = entry.rstrip().rstrip(";").rstrip()
     return units, die, components, nets
 
 
