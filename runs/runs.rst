@@ -290,3 +290,33 @@ place-and-route tool's own timer on placement parasitics, ideal clocks before th
      - +8.5 (sign-off, FF)
      - n/a
      - 0
+   * - `stop-change <stop-change.rst>`_ (metal-only change on the 1.3 layout, 9 spares, 23 nets)
+     - a77eea3
+     - GDS
+     - 45,924
+     - 6,774
+     - +5.8 (flow timer, SS, extracted)
+     - 0
+     - +6.3 (flow timer, FF)
+     - n/a
+     - 0 (router)
+   * - `stop-signoff <stop-signoff.rst>`_ (``make stop-handoff``: SIGNOFF PASS under the release bars)
+     - 29657f8
+     - GDS, sign-off, views
+     - 45,924
+     - 6,774
+     - +18.1 (sign-off, SS)
+     - 0
+     - +8.9 (sign-off, FF)
+     - n/a
+     - 0
+   * - `stop-drc <stop-drc.rst>`_ (four seeded DRC draws on the 1.4 layout)
+     - a77eea3
+     - DRC
+     - 45,924
+     - 6,774
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (17 of 17 changed-wire windows drawn)
