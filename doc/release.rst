@@ -279,3 +279,68 @@ Open items and what is not checked
   checked (``runs/spares-signoff.rst``).
 * As for 1.2: capture mode and test coverage, the RTL compare points that rest on random simulation, the IR drop with the
   chip's real connection to the straps, the SRAMs' typical-only timing and power, and any use of the views by a top.
+
+Release 1.4
+===========
+
+Release 1.4 is a metal revision of the 1100 MHz grade: the routed 1.3 layout with nine of its spare cells taken into use
+and 23 nets routed again, so that the sample path stops at the block boundary when firmware clears CTRL.SAMPLE_EN. Every
+cell of 1.3, its place and the fill stay, and so do the outline, ports, pins and pin order, so the release takes the same
+slot with the same base layers. STATUS[9] BOUNDARY_STOP reads 1. With SAMPLE_EN held at 1 every cycle is that of 1.3.
+Releases 1.0 to 1.3 stay buildable and signed off at the same commit.
+
+What is released
+----------------
+
+==========================  ============================================================================================
+Item                        Where it comes from
+==========================  ============================================================================================
+Release commit              this commit, also tagged ``v1.4`` where the tag is kept; its content differs from 29657f8,
+                            the release run's, in documents, run records and the DRC window report only
+Change                      the patches in ``eco/stop/`` (RTL, model, bench) on the grade's copy, and the metal-only stage
+                            (``eco/stop_cut.py``, ``eco/stop.tcl``) on the routed 1.3 layout
+Specification               the interface specification's release 1.4 section and STATUS[9] in its register map
+Sign-off                    SIGNOFF PASS under the release bars on ``signoff/rxeq_1100_stop.toml``, with the frozen
+                            table against the rebuilt 1.3 layout (ports, pins, pin order, outline, base layers), the goals
+                            on added, removed, moved and resized cells and rerouted nets, and the record, and every own
+                            check on the 1.4 layout passing: ``make stop-handoff`` in a clean clone at 29657f8
+                            (stop-signoff run)
+Hand-off views              GDS, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of both modes,
+                            written by the same ``make stop-handoff`` from the 1.4 layout, all view checks passing
+Run records                 ``runs/stop-change.rst``, ``runs/stop-signoff.rst``, ``runs/stop-drc.rst``
+==========================  ============================================================================================
+
+Figures
+-------
+
+==========================================  ======================================  ======================================
+Figure                                      1.3 (spares-signoff)                    1.4 (stop-signoff)
+==========================================  ======================================  ======================================
+Setup slack, func, SS                       +18.1 ps                                +18.1 ps
+Hold slack, FF                              +8.5 ps                                 +8.9 ps
+clk_core insertion, skew (trunk report)     179.4 to 253.8 ps, 74.4 ps              179.4 to 253.8 ps, 74.4 ps
+Worst gate enable setup                     +74.7 ps                                +74.7 ps
+Power on the workload                       42.23 mW (estimate)                     42.23 mW (estimate)
+Cells                                       45,924 placed                           45,924 placed (9 spares in use)
+Cells added, removed, moved, resized                                                0, 0, 0, 0
+Nets rerouted                                                                       23 (limit 30)
+Changed endpoints, worst setup SS, hold FF                                          +97.5 ps, +37.5 ps (flow timer)
+==========================================  ======================================  ======================================
+
+In clean clones, 1.0 (29 checks) and 1.1
+(30 checks, release bars) at 58c64e8, and 1.3 and 1.2 (30 checks each, release bars) at 29657f8 gave SIGNOFF PASS with
+their record checks passing, and every own check of 1.3 passed. Their layouts are byte-identical to the earlier builds
+(``README.md``, State). CI (``.ci/run`` on a clean clone of b0ae5e3, bare PATH, empty HOME) passed its 12 steps in 15
+minutes.
+
+Open items and what is not checked
+----------------------------------
+
+* The late synchronizer's case (the CTRL write taking effect at edge c + 4) has expected files that no DUT run compared,
+  since the simulator always resolves early; the bench accepts either edge where the specification does.
+* The bench bounds RUNNING's clear after a stop (within three core edges) rather than fixing its edge, and drives the core
+  reset while stopping with no words in flight (``doc/verification.rst``).
+* The mutant survivor of the default draw and the four of the seed 2 draw are those of 1.3, in 1.0 logic.
+* As for 1.3: capture mode and test coverage, the RTL compare points that rest on random simulation (316 in the release
+  run), the IR drop with the chip's real connection to the straps, the SRAMs' typical-only timing and power, and any use of
+  the views by a top.

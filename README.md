@@ -20,6 +20,7 @@ edge of the corner region, histogram banks in the east leg, the notch (ADC back 
 | 1.1, misframed-block report | 3c843a4 (tag `v1.1` where tags are kept) | eco-framing: `make framing-handoff` at 353c961 | signed off: SIGNOFF PASS under the release bars (30 passed) |
 | 1.2, 1100 MHz grade of 1.1 | d93bb87 (tag `v1.2` where tags are kept) | grade-signoff: `make grade-handoff` at a283578 | signed off: SIGNOFF PASS under the release bars (30 passed), every own check and view check passing |
 | 1.3, spare cells in the 1.2 layout | 7df8adc (tag `v1.3` where tags are kept) | spares-signoff: `make spares-handoff` at c7cdc69 | signed off: SIGNOFF PASS under the release bars (30 passed), every own check and view check passing |
+| 1.4, stop at the block boundary, metal-only on 1.3 | this commit (tag `v1.4` where tags are kept) | stop-signoff: `make stop-handoff` at 29657f8 | signed off: SIGNOFF PASS under the release bars (30 passed), every own check and view check passing |
 
 Release 1.1 is an ECO on the 1.0 layout. Its RTL, constraint, model and bench changes are patches in `eco/framing/`, applied
 to a copy of the sources. The RTL, bench, model, vectors, constraints and flow scripts of release 1.0 are unchanged since
@@ -41,33 +42,40 @@ moved. The spares serve no function yet: their inputs are tied inside their grou
 netlist's function, the ports and the timing models are those of 1.2, until a metal-only change wires some of them in
 (`runs/spares-trial.rst` shows one). The spare stage runs in the grade's copy on its routed database (`spare/`).
 
+Release 1.4 is a metal revision of 1.3: nine spare cells of two groups and 23 rerouted nets let the sample path finish
+the open block when firmware clears CTRL.SAMPLE_EN, and STATUS[9] BOUNDARY_STOP reads 1. Every cell of 1.3, its place and
+the fill stay. The RTL, model and bench changes are patches in `eco/stop/` on the grade's copy, from which the sign-off's
+equivalence and RTL checks prove the changed layout, and the metal-only stage (`eco/stop_cut.py`, `eco/stop.tcl`) finds
+the cut in the 1.3 netlist by function and rewires the nearest spares (`runs/stop-change.rst`).
+
 ## Targets and results
 
 Release 1.0 figures come from the signoff-closure run (`runs/signoff-closure.rst`), release 1.1 figures from the eco-framing
 runs (`runs/eco-framing.rst`), release 1.2 figures from the grade-signoff runs (`runs/grade-signoff.rst`; the record at
 0781553 and the release run at a283578 gave the same figures), release 1.3 figures from the spares runs
 (`runs/spares-stage.rst`, `runs/spares-signoff.rst`; the record at 627d03c and the release run at c7cdc69 gave the same
-figures). The 1.2 targets are those of 1.0 but the clk_core period of 909 ps, a symbol latency of exactly 10 cycles and the
-SRAM power for IR scaled to the clock; 1.3 keeps those of 1.2.
+figures), release 1.4 figures from the stop runs (`runs/stop-change.rst`, `runs/stop-signoff.rst`; the record with the
+layout of a77eea3 and the release run at 29657f8 gave the same figures on byte-identical DEF files). The 1.2 targets are those of 1.0 but the clk_core period of 909 ps, a symbol latency of exactly 10 cycles and the
+SRAM power for IR scaled to the clock; 1.3 and 1.4 keep those of 1.2.
 
-| Target (specification) | Limit | 1.0 | 1.1 | 1.2 | 1.3 |
-|---|---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, at the release's clock | slack >= 0 | +43.3 ps (func), +671 ps (shift) | +43.3 ps (func), +632 ps (shift) | +17.3 ps (func, at 1.1 GHz), +679 ps (shift) | +18.1 ps (func, at 1.1 GHz), +679 ps (shift) |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +2.6 ps (FF, both modes, at `scan_in[0]`) | +2.7 ps (FF, both modes, at `scan_in[0]`) | +9.4 ps (FF, both modes, at `scan_in[0]`) | +8.5 ps (FF, both modes, at `scan_in[0]`) |
-| Sample input delay 350 ps, decision output delay 500 ps, register port 4.0 ns | in the SDC | sign-off sdc and slack pass | sign-off sdc and slack pass | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +151.4 ps |
-| Throughput | >= 960 decision words per 1000 cycles | 968 | 968 | 968 (8.8 GBd at 1.1 GHz) | 968 |
-| Sample pin to decision pin latency | <= 11 cycles | 10 | 10 | 10 (exactly 10, a goal of the grade) | 10 (exactly 10) |
-| clk_core insertion delay, SRAM clock pins included | <= 350 ps | 177.0 to 253.0 ps | 177.0 to 253.0 ps | 179.4 to 253.7 ps | 179.4 to 253.8 ps |
-| clk_core skew | <= 80 ps | 76.0 ps (trunk report, derates included); 28.1 ps by sign-off's path measure | 76.0 ps; 28.1 ps | 74.3 ps; 26.3 ps | 74.4 ps; 26.5 ps |
-| Clock arrival at every regional gate | <= 140 ps | 30.5 to 31.2 ps | 30.5 to 31.2 ps | 30.4 to 31.1 ps | 30.5 to 31.2 ps |
-| Gate enables at each gate's own arrival | slack >= 0 | setup +142.6 ps, hold +346.2 ps (worst) | setup +130.0 ps, hold +347.9 ps (worst) | setup +74.9 ps, hold +328.0 ps (worst) | setup +74.7 ps, hold +329.8 ps (worst) |
-| clk_core flops behind a regional gate | >= 90% | 95.0% (6,331 of 6,663) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683; the 70 spare flops apart) |
-| Full scan | every flop in a chain | 6,747 of 6,747 flops in 8 chains; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; the 70 spare flops stay outside the chains by design |
-| SLVT share of cells | <= 25% | 0.00% | 0.00% | 0.00% | 0.00% |
-| Starting utilization | 54% | 54.0% of the L-shaped core, outline frozen at 197.64 x 131.76 um | 54.1% (patched netlist), same outline | 54.4% (synthesis with the area goal), same outline | 54.4% (the 1.2 netlist), same outline |
-| Static IR drop per rail, fed at the M9 supply pins | <= 3% | VDD 0.89%, VSS 0.90% | VDD 0.89%, VSS 0.90% | VDD 0.97%, VSS 0.98% (SRAM power scaled to 1.1 GHz) | VDD 0.97%, VSS 0.98% |
-| DRC, LVS, routing | clean | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's |
-| Size | about 50,000 cells (estimate) | 44,178 placed (38,913 synthesized) at QUAD_TERMS = 4, the nearest of 2 to 4 | 44,334 placed | 45,084 placed (39,967 synthesized) | 45,924 placed: 45,084 of 1.2 and 840 spare cells |
+| Target (specification) | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 |
+|---|---|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, at the release's clock | slack >= 0 | +43.3 ps (func), +671 ps (shift) | +43.3 ps (func), +632 ps (shift) | +17.3 ps (func, at 1.1 GHz), +679 ps (shift) | +18.1 ps (func, at 1.1 GHz), +679 ps (shift) | +18.1 ps (func, at 1.1 GHz), +679 ps (shift) |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +2.6 ps (FF, both modes, at `scan_in[0]`) | +2.7 ps (FF, both modes, at `scan_in[0]`) | +9.4 ps (FF, both modes, at `scan_in[0]`) | +8.5 ps (FF, both modes, at `scan_in[0]`) | +8.9 ps (FF, both modes, at `scan_in[0]`) |
+| Sample input delay 350 ps, decision output delay 500 ps, register port 4.0 ns | in the SDC | sign-off sdc and slack pass | sign-off sdc and slack pass | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +151.4 ps |
+| Throughput | >= 960 decision words per 1000 cycles | 968 | 968 | 968 (8.8 GBd at 1.1 GHz) | 968 | 968 |
+| Sample pin to decision pin latency | <= 11 cycles | 10 | 10 | 10 (exactly 10, a goal of the grade) | 10 (exactly 10) | 10 (exactly 10) |
+| clk_core insertion delay, SRAM clock pins included | <= 350 ps | 177.0 to 253.0 ps | 177.0 to 253.0 ps | 179.4 to 253.7 ps | 179.4 to 253.8 ps | 179.4 to 253.8 ps |
+| clk_core skew | <= 80 ps | 76.0 ps (trunk report, derates included); 28.1 ps by sign-off's path measure | 76.0 ps; 28.1 ps | 74.3 ps; 26.3 ps | 74.4 ps; 26.5 ps | 74.4 ps; 26.5 ps |
+| Clock arrival at every regional gate | <= 140 ps | 30.5 to 31.2 ps | 30.5 to 31.2 ps | 30.4 to 31.1 ps | 30.5 to 31.2 ps | 30.5 to 31.2 ps |
+| Gate enables at each gate's own arrival | slack >= 0 | setup +142.6 ps, hold +346.2 ps (worst) | setup +130.0 ps, hold +347.9 ps (worst) | setup +74.9 ps, hold +328.0 ps (worst) | setup +74.7 ps, hold +329.8 ps (worst) | setup +74.7 ps, hold +329.8 ps (worst) |
+| clk_core flops behind a regional gate | >= 90% | 95.0% (6,331 of 6,663) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683; the 70 spare flops apart) | 94.7% (as 1.3) |
+| Full scan | every flop in a chain | 6,747 of 6,747 flops in 8 chains; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; the 70 spare flops stay outside the chains by design | 6,767 of 6,767; no spare flop used |
+| SLVT share of cells | <= 25% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% |
+| Starting utilization | 54% | 54.0% of the L-shaped core, outline frozen at 197.64 x 131.76 um | 54.1% (patched netlist), same outline | 54.4% (synthesis with the area goal), same outline | 54.4% (the 1.2 netlist), same outline | 54.4% (the 1.2 netlist), same outline |
+| Static IR drop per rail, fed at the M9 supply pins | <= 3% | VDD 0.89%, VSS 0.90% | VDD 0.89%, VSS 0.90% | VDD 0.97%, VSS 0.98% (SRAM power scaled to 1.1 GHz) | VDD 0.97%, VSS 0.98% | VDD 0.97%, VSS 0.98% |
+| DRC, LVS, routing | clean | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's; every changed-wire window drawn |
+| Size | about 50,000 cells (estimate) | 44,178 placed (38,913 synthesized) at QUAD_TERMS = 4, the nearest of 2 to 4 | 44,334 placed | 45,084 placed (39,967 synthesized) | 45,924 placed: 45,084 of 1.2 and 840 spare cells | 45,924 placed, the cells of 1.3; 9 spares in use |
 
 The 1.1 ECO's own targets, goals in `signoff/rxeq_framing.toml`:
 
@@ -88,7 +96,18 @@ The 1.3 spare stage's own targets, goals in `signoff/rxeq_1100_spares.toml` and 
 | Distance from each control block to a spare of each kind | <= 20 um | 17.09 um at worst (core register block to AOI21/OAI21) |
 | Rows of the L from a group | <= 20 um planned, 22 um placed | 20.00 um planned, 20.42 um placed |
 
-Power on the bench's workload is 38.95 mW (1.0), 39.02 mW (1.1), 42.18 mW (1.2 at 1.1 GHz, no SLVT cell) and 42.23 mW (1.3). The power
+The 1.4 change's own targets, goals in `signoff/rxeq_1100_stop.toml`:
+
+| Target | Limit | Measured |
+|---|---|---|
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 |
+| Nets rerouted | <= 30 (the change's 23 and a margin) | 23: 9 new, 14 with changed pins, no other net moved |
+| Ports, pins, pin order, outline, base layers against 1.3 | unchanged | frozen check passes |
+| Spares used | spare cells only, no spare flop, no clock net | 9: 7 of `spare_g16` (enable), 2 of `spare_g14` (STATUS[9]) |
+| Changed endpoints (48) | slack >= 0 | setup +97.5 ps at SS, hold +37.5 ps at FF (flow timer) |
+| DRC windows with changed wires | each drawn once | 17 of 17 in five draws |
+
+Power on the bench's workload is 38.95 mW (1.0), 39.02 mW (1.1), 42.18 mW (1.2 at 1.1 GHz, no SLVT cell) 42.23 mW (1.3) and 42.23 mW (1.4). The power
 report gives the macros 30.00 mW of 1.0's figure: the specification's SRAM power, which adds up to 21 mW (four 256-word
 SRAMs at 4 mW, the kernel store at 3 mW, two gradient banks at 1 mW), on top of the 9.0 mW that the SRAMs' Liberty views
 give them, so the SRAMs are counted twice over in it (23.1 and 9.5 mW of 1.2's 32.57 mW). Power and IR drop are estimates,
@@ -106,9 +125,9 @@ The corrected size estimate of the block is about 45,000 placed cells at QUAD_TE
 | `tests/cases/` | vectors written by the model, a bad floorplan case |
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's SDC |
 | `flow/` | floorplan, pins, regions, macros, power grid, gates, scan, clock trunk, routing and view scripts for the OpenROAD flow |
-| `eco/` | release 1.1: the patches (`eco/framing/`), the ECO script on the 1.0 layout, its make include, picture and reports |
+| `eco/` | release 1.1: the patches (`eco/framing/`), the ECO script on the 1.0 layout, its make include, picture and reports; release 1.4: the patches (`eco/stop/`), the cut finder and metal-only stage on the 1.3 layout, margins, picture and make include |
 | `grade/` | release 1.2: the grade's constraint patch, its design setting, its make include, and the class, margin and DRC-window reports |
-| `signoff/` | sign-off configurations (`rxeq.toml` for 1.0, `rxeq_framing.toml` for 1.1, `rxeq_1100.toml` for 1.2), locked limits, the project's own checks |
+| `signoff/` | sign-off configurations (`rxeq.toml` for 1.0, `rxeq_framing.toml` for 1.1, `rxeq_1100.toml` for 1.2, `rxeq_1100_spares.toml` for 1.3, `rxeq_1100_stop.toml` for 1.4), locked limits, the project's own checks |
 | `tools/` | the tool layer: synthesis script, tool names, wrappers and tool notes (`tools/README.rst`) |
 | `runs/` | run table, run records, `signoff.csv` |
 
@@ -146,21 +165,31 @@ Verilator, KLayout and the ASAP7 kit, and the synthesis, place-and-route, simula
   spares-record` renews the 1.3 record, and `make spares-trial` builds and judges the metal-only trial
   (`runs/spares-trial.rst`), which is not released.
 
-The test command is `make ci` (run by `.ci/run`, about 11 minutes on this machine): the model's tests, `signoff run --only
+- `make stop-handoff`: release 1.4 from an empty build folder: the 1.2 layout, the 1.3 spares on it and the metal-only
+  change on that (`make grade-stop-final`) beside the synthesis of the patched copy (`make stop-synth`), the sign-off under
+  the release bars on `signoff/rxeq_1100_stop.toml`, the run record's data (`make grade-stop-record-data`: cut, spares,
+  rerouted nets, margins of 1.3 and 1.4 at every changed endpoint), every own check on the 1.4 layout with the used spares
+  named, the spare report and the bad cases (`make stop-checks`), and the views with their checks (`make stop-views`). It
+  took 28 minutes on this machine (stop-signoff run). `make stop-record` renews the 1.4 record.
+
+The test command is `make ci` (run by `.ci/run`, about 15 minutes on this machine): the model's tests, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its stage checks, equivalence of that netlist with
 the RTL, `signoff run --early`, the floorplan check and its bad case, the own checks, and for release 1.1 the patched
 model's tests and `signoff run --only lock,design,bench` on the patched copy, and for release 1.2 the grade's flow through
 global placement with its stage checks, the equivalence of that netlist with the grade's RTL, `signoff run --early` and
 `signoff run --only lock,design` on `signoff/rxeq_1100.toml`, and for release 1.3 `signoff run --only lock,design` on
-`signoff/rxeq_1100_spares.toml`.
+`signoff/rxeq_1100_spares.toml`, and for release 1.4 the patched model's tests, `signoff run --only lock,design,bench` on
+the 1.4 copy and `signoff run --only lock,design` on `signoff/rxeq_1100_stop.toml`.
 
 ## State
 
 Figures in this README come from the runs it names: 1.0 from signoff-closure (commit 1006f6c), 1.1 from eco-framing (commits
 4298c17 and 353c961), 1.2 from grade-signoff (commits 0781553 and a283578), 1.3 from spares-stage and spares-signoff
-(commits 627d03c and c7cdc69). `doc/release.rst` describes the four releases. RTL was frozen at commit 5723790 and
+(commits 627d03c and c7cdc69), 1.4 from stop-change, stop-signoff and stop-drc (the layout of a77eea3 and the release run at
+29657f8). `doc/release.rst` describes the five releases. RTL was frozen at commit 5723790 and
 changed once after that, at 2086ec0, for the hand-off review's full-scan finding (`doc/design_review.rst`, H1). Release 1.1
-changes RTL only through the patch `eco/framing/rtl.patch`, and releases 1.2 and 1.3 not at all.
+changes RTL only through the patch `eco/framing/rtl.patch`, releases 1.2 and 1.3 not at all, and release 1.4 only through
+`eco/stop/rtl.patch`, for the plan's release 1.4 section and the design review's rows U1 to U3.
 
 Since 1.2, the own check scripts take an optional spare-cell pattern, empty for 1.0 to 1.2, whose check output on the 1.2
 layout is unchanged by it, and the 1.1 bench and model patches judge both resets and CTRL writes at the specification's
@@ -170,12 +199,26 @@ release bars (30 checks, record passing), 1.1's SIGNOFF PASS under the release b
 SIGNOFF PASS (29 checks, record passing), and every own check of the three passed. The 1.0, 1.1 and 1.2 DEF files of that
 clone are byte-identical to those of the earlier builds and releases.
 
-Closed: specification and reference model, full-size RTL, testbench (ten runs for 1.0 and twelve for 1.1 and 1.2; coverage
+Since 1.3, the spare report takes the spares that a metal-only change uses (`--used`), the floorplan check of the spare
+rules gets `SPARE_USED` too, and the DRC window script compares the last net of a DEF without its semicolon; their output
+on the 1.3 layout is unchanged. In clean clones, `signoff run` gave at 58c64e8 1.0's SIGNOFF PASS
+(29 checks, record passing) and 1.1's SIGNOFF PASS under the release bars (30 checks, record passing), and at 29657f8, the
+1.4 release run's clone, 1.3's SIGNOFF PASS under the release bars (30 checks, record passing) with every own check of 1.3
+passing (`make spares-checks`), and 1.2's SIGNOFF PASS under the release bars (30 checks, record passing). A first 1.2 run
+there failed its frozen check for want of the 1.0 layout, which `make stop-handoff` does not build; `make final` built it
+in the same clone. The files of 1.0 to 1.3 at those commits are those of HEAD. The 1.0 and 1.1 DEF files are byte-identical
+to those of the earlier builds and releases, the 1.2 DEF to the build that 1.3 started from, and the 1.3 layout as the
+sign-off reads it back to that of the 1.3 record run. The own checks of 1.0 to 1.2 were not run again, since none of their
+scripts changed.
+
+Closed: specification and reference model, full-size RTL, testbench (ten runs for 1.0 and twelve for 1.1 to 1.4; coverage
 99.6% of lines and 99.3% of branches on 1.1; 29 of 30 and 20 of 20 mutants caught, and 27 of 30 and 19 of 20 in the seed 2
 draw), full scan, floorplan with the frozen outline, power grid, trunk, routing, ECO stage, GDS, hand-off views, integration
 notes, the whole sign-off of 1.0 in func and shift mode, the misframed-block report as an ECO with its [frozen] table and
 goals, the 1100 MHz grade on its own layout with its [frozen] table against 1.0, the spare cells of 1.3 in the 1.2 layout
-with their [frozen] table against 1.2 and a metal-only trial on them, and every target in the tables above.
+with their [frozen] table against 1.2 and a metal-only trial on them, the stop at the block boundary of 1.4 as a metal-only
+change on 1.3 with its [frozen] table (base layers) and goals, its bench (U1 to U3) and DRC over every window with a changed
+wire, and every target in the tables above.
 `signoff/pending` has no row: nothing is pending.
 
 Open, and written down where they stand:
@@ -185,7 +228,8 @@ Open, and written down where they stand:
 - Thin margins, though met: in 1.0 and 1.1 the trunk report's skew (76.0 of 80 ps, at gradient bank 0's clock pin) and hold
   at `scan_in[0]` (+2.6 ps at FF in 1.0, +2.7 ps in 1.1; `runs/signoff-closure.rst` gives their causes). In 1.2 the same
   two stand at 74.3 ps and +9.4 ps, and setup at 1.1 GHz keeps +17.3 ps on the east equalizer's stored sum; in 1.3 at
-  74.4 ps, +8.5 ps and +18.1 ps (`runs/spares-signoff.rst` gives the causes of the changes).
+  74.4 ps, +8.5 ps and +18.1 ps (`runs/spares-signoff.rst` gives the causes of the changes); in 1.4 at 74.4 ps, +8.9 ps
+  and +18.1 ps (the hold path is unchanged and the 0.4 ps was not traced, `runs/stop-signoff.rst`).
 - Release 1.2 closed with the flow's own sizing (LVT share 35.4% against 23.3%). The plan's placement, wire, SLVT and
   restructuring levers were not needed and not tried.
 - One mutant survivor stays in the default draw, for behaviour the specification does not define, and four in the seed 2
@@ -194,7 +238,12 @@ Open, and written down where they stand:
   access of a run, which holds in the simulator (no metastable state, no clock edges placed together) but not on silicon,
   where the specification lets each access take either edge. The 1.0 bench accepts decision words and register answers up to
   one edge later than the specification's Resets section; 1.0's bench is frozen and the 1.1 bench judges the exact edges.
-  The seed 2 mutant draw was not run again on the new 1.1 bench.
+  The seed 2 mutant draw was not run again on the new 1.1 bench; on the 1.4 bench, which holds the 1.1 runs, it caught 27
+  of 30 and 19 of 20, with the survivors of the earlier draw.
+- Release 1.4's bench: the expected files for a CTRL write that takes effect at edge c + 4 were compared with no DUT, since
+  the simulator's synchronizer always resolves at c + 3; RUNNING's clear after a stop is held to the specification's bound
+  of three edges, not an exact edge; the core reset while stopping has no words in flight, a CTRL write cut by a register
+  reset while stopping is not driven, and the burst check reads 13 of 80 entries (`doc/verification.rst`).
 - Release 1.3 has 35 spare groups where the plan estimated about 24: the grid's 20 um diamonds leave the L's edges, the
   strips beside the SRAMs and the notch's edge uncovered without the extra groups. The groups between the snapshot banks have
   their spare flops on a leaf whose nearest register is 26 um away. Only one metal-only change was tried (a spare XOR2 and a
@@ -206,6 +255,7 @@ Open, and written down where they stand:
   the ECO; the last, crossed by one new net, was never drawn (`runs/eco-framing.rst`). For 1.2, 13 draws covered 156 of the
   280 windows, and 54 outside the notch were not seen drawn (`runs/grade-signoff.rst`). For 1.3, 32 draws covered 40 of
 the 42 windows that hold spare cells; the draws favour the middle of the L, and two windows beside the SRAMs (half of
-`spare_g27` and all of `spare_g02`) were not seen drawn in the 18 draws after the last new one (`runs/spares-signoff.rst`). Also not checked: capture mode and test coverage, the RTL compare points that rest on random
+`spare_g27` and all of `spare_g02`) were not seen drawn in the 18 draws after the last new one (`runs/spares-signoff.rst`).
+For 1.4, five draws covered all 17 windows that hold a changed wire (`runs/stop-drc.rst`). Also not checked: capture mode and test coverage, the RTL compare points that rest on random
   simulation (316 in the closure run and in the 1.1 record run, 118 in the repeat at d070651, 120 in the 1.2 runs: the count
   varies between runs), the point-fed IR case since the bank grid, and any top-level use of the views.
