@@ -295,8 +295,9 @@ What is released
 ==========================  ============================================================================================
 Item                        Where it comes from
 ==========================  ============================================================================================
-Release commit              this commit, also tagged ``v1.4`` where the tag is kept; its content differs from 29657f8,
-                            the release run's, in documents, run records and the DRC window report only
+Release commit              e5a74aa (full name e5a74aa183c60bdd4b7f2fe51ab9f22e5bf34c05), also tagged ``v1.4`` where the
+                            tag is kept; its content differs from 29657f8, the release run's, in documents, run records
+                            and the DRC window report only
 Change                      the patches in ``eco/stop/`` (RTL, model, bench) on the grade's copy, and the metal-only stage
                             (``eco/stop_cut.py``, ``eco/stop.tcl``) on the routed 1.3 layout
 Specification               the interface specification's release 1.4 section and STATUS[9] in its register map
