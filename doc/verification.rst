@@ -484,8 +484,11 @@ Results
 
 The bench, coverage and default-draw mutant figures below come from ``signoff run signoff/rxeq_framing.toml --only
 bench,coverage,mutants -j 4 --out build/so-mut`` on the patched copy (Verilator 5.046), with the bench of the reset,
-CTRL and synchronizer checks. The seed 2 draw was not run again on that bench, and its rows are those of the first
-1.1 bench with the seed 2 tests, from the same command with ``--seed 2 --out build/so-mut2``. The simulation times are
+CTRL and synchronizer checks. The seed 2 rows are from ``signoff run signoff/rxeq_framing.toml --only
+lock,design,bench,coverage,mutants --seed 2 -j 6 --out build/signoff-framing-mutants-s2`` on the same bench, run at
+``ef261bd``. They equal the figures of the first 1.1 bench with the seed 2 tests (``--seed 2 --out build/so-mut2``),
+and the survivors are the four that Seed 2 survivors lists (``rxeq_pkg.sv`` line 85, ``rxeq_adapt_datapath.sv`` line 93,
+``rxeq_sync.sv`` line 15 and ``rxeq_regs.sv`` line 189). The simulation times are
 those of ``signoff run signoff/rxeq_framing.toml --only bench -j 4 --out build/so-bench``, where all twelve runs pass
 in 7.9 s of simulation together (the budget is 40 s). The times vary with the load of the machine.
 

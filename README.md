@@ -238,8 +238,8 @@ Open, and written down where they stand:
   access of a run, which holds in the simulator (no metastable state, no clock edges placed together) but not on silicon,
   where the specification lets each access take either edge. The 1.0 bench accepts decision words and register answers up to
   one edge later than the specification's Resets section; 1.0's bench is frozen and the 1.1 bench judges the exact edges.
-  The seed 2 mutant draw was not run again on the new 1.1 bench; on the 1.4 bench, which holds the 1.1 runs, it caught 27
-  of 30 and 19 of 20, with the survivors of the earlier draw.
+  The seed 2 mutant draw on the new 1.1 bench (run at ef261bd) and on the 1.4 bench caught 27 of 30 and 19 of 20, with
+  the four survivors of the earlier draw.
 - Release 1.4's bench: the expected files for a CTRL write that takes effect at edge c + 4 were compared with no DUT, since
   the simulator's synchronizer always resolves at c + 3; RUNNING's clear after a stop is held to the specification's bound
   of three edges, not an exact edge; the core reset while stopping has no words in flight, a CTRL write cut by a register
