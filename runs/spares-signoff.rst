@@ -117,6 +117,10 @@ Window 7,0 (``spare_g02``, at the south edge beside the two gradient banks) and 
 the first snapshot bank) were not seen drawn, and their DRC is not checked. Windows are counted on a
 20 x 14 division of the die, which the window files' extents match.
 
+During release 1.4, 15 more seeds (101 to 108 and 201 to 207) were started with ``-j 2`` and stopped once their window
+files were clipped, since a draw's windows are known before the deck runs. None of them drew window 7,0 or 1,9, so the
+deck was not run to its end on any of them, and the two windows stay unchecked after 47 draws.
+
 What was not checked
 --------------------
 

@@ -255,7 +255,8 @@ Open, and written down where they stand:
   the ECO; the last, crossed by one new net, was never drawn (`runs/eco-framing.rst`). For 1.2, 13 draws covered 156 of the
   280 windows, and 54 outside the notch were not seen drawn (`runs/grade-signoff.rst`). For 1.3, 32 draws covered 40 of
 the 42 windows that hold spare cells; the draws favour the middle of the L, and two windows beside the SRAMs (half of
-`spare_g27` and all of `spare_g02`) were not seen drawn in the 18 draws after the last new one (`runs/spares-signoff.rst`).
+`spare_g27` and all of `spare_g02`) were not seen drawn in the 18 draws after the last new one, nor among the windows of 15
+more seeds screened during 1.4 (`runs/spares-signoff.rst`).
 For 1.4, five draws covered all 17 windows that hold a changed wire (`runs/stop-drc.rst`). Also not checked: capture mode and test coverage, the RTL compare points that rest on random
   simulation (316 in the closure run and in the 1.1 record run, 118 in the repeat at d070651, 120 in the 1.2 runs: the count
   varies between runs), the point-fed IR case since the bank grid, and any top-level use of the views.
