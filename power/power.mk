@@ -33,3 +33,7 @@ $(POWER)/design.json: $(HASHES)/power_src.sha
 # Any target of the copy's Makefile, run in the copy: make power-place, make power-final, make power-trunk-report.
 power-%: $(POWER)/design.json
 	@$(POWER_MAKE) $*
+
+# LOCKSTEP COMPARISON WITH RELEASE 1.4
+include power/lockstep.mk
+
