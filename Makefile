@@ -138,7 +138,8 @@ model-test:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := model-test ci-bench gpl equiv ci-early ci-check-floorplan check-floorplan-bad ci-own ci-framing ci-grade ci-spares ci-stop
+CI_STEPS := model-test ci-bench gpl equiv ci-early ci-check-floorplan check-floorplan-bad ci-own ci-framing ci-grade ci-spares ci-stop \
+  ci-power
 
 .PHONY: ci ci-bench ci-early ci-check-floorplan
 ci:

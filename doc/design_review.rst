@@ -382,3 +382,66 @@ copies of the patched RTL with one edit each, run through the whole bench (verif
        start after SAMPLE_EN is set again (13 burst entries read back). A swap asked while stopping with SAMPLE_EN set
        again before the boundary, taken by the closing start. The hand mutant without the start term fails
        ``framing`` (EVENTS read ``00000102`` after the start word that ends the stop)
+
+Release 1.5 review
+------------------
+
+The plan's release 1.5 section (power recovery of the 1100 MHz grade) was read against the requirements, the 1.4 sign-off
+record and its power figures, the regional gate module and the SRAM wrappers. The plan was changed for each finding.
+Release 1.5 took only the first lever, the SRAM gates (``runs/power-breakdown.rst``), so rows V2 and V3 guard levers that
+were not taken; their runs are in place for a later revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The controlled part of the power is about 19.1 mW and the goal needs 4.2 mW of it. The SRAM gates alone remove
+       about 6 to 8 mW, so levers 2 to 5 buy no required power and spend the thinnest margins (worst gate enable, setup,
+       FF hold, skew). If a gated clock net were charged at the full clock rate, no gating lever would show a gain.
+     - high
+     - SRAM gates first, measured at placement and global route; a later lever only while the measured figure misses
+       the goal, never by spending a thin margin. The first measurement shows that a gated clock net is charged by its
+       simulated toggles.
+     - The breakdown record (``runs/power-breakdown.rst``): the kernel store's SRAM, behind a gate that runs 7.6% of the
+       workload, is charged 0.226 mW where the full clock rate would give 2.956 mW. The sign-off record of 1.5
+       (``runs/power-signoff.rst``) with the power by kind, SRAM and unit after the SRAM gates, and the sign-off's power
+       goal
+   * - V2
+     - A local gate enabled by ``load`` alone on a resettable configuration copy: firmware writes 5, a core reset alone
+       returns the source register to its default, the regional gate opens for the reset but the local gate passes no
+       edge, so the copy keeps 5 where 1.4 takes the default, and the next kernel update differs.
+     - high
+     - Every local gate's enable is the load term OR its region's reset term, or a resettable register keeps its hold
+       multiplexer.
+     - The lockstep comparison (``make power-lockstep``): each random seed writes configuration fields, resets the core
+       alone, then writes only SWAP and CTRL, twice, and compares every output on every edge and every SRAM at the end
+       with 1.4. 1.5 adds no local gate, so the case cannot arise in it; the comparison is in place for lever 3
+   * - V3
+     - A lighter tree that makes the ungated leaves 40 ps later stays within insertion, gate arrival and skew, yet the
+       worst gate enable goes from about +39 ps to about -1 ps, and the decision outputs lose the same.
+     - medium
+     - Tree work leaves the ungated tree alone: no flop that launches a gate enable, no wake flag and no port register
+       arrives later than in 1.4.
+     - The trunk report of the 1.5 layout (each enable's slack at its own gate's arrival) and ``make power-margins``
+       against ``make stop-arrivals`` (the launching flops', port registers' and ungated flops' arrivals on both
+       layouts), with the sign-off's port budgets. The 1.5 tree comes from the 1.2 scripts on a new placement, and its
+       arrivals came out up to 11 ps later than 1.4's, while the enable and port margins came out wider
+       (``runs/power-signoff.rst``); this is listed as open in the README
+   * - V4
+     - The histogram unit's slot and phase counter changes on every edge behind the histogram gate. Wake flags that
+       follow the bank's two busy cycles freeze the counter after one sample, so the histograms stop; flags that follow
+       the counter are set every cycle while HIST_EN is 1, so the region gains nothing.
+     - medium
+     - The histogram region keeps its 1.4 enable unless its schedule counter moves to ungated flops beside the wake
+       flags; its banks are gated by the SRAM gates in any case. Region enables that follow activity apply only where no
+       free-running state sits behind the gate.
+     - 1.5 keeps the regional gates and their enables of 1.4 (``rtl/rxeq_gates.sv`` is unpatched). The lockstep
+       comparison runs the bench's ``hist`` run and, in each random seed, histograms across six kernel swaps, and
+       compares both histogram banks at the end. The breakdown record gives the histogram banks' clock shares (19.9% and
+       8.2% of the workload)

@@ -449,3 +449,57 @@ fresh synthesis of the patched RTL, and holds ports, pins, pin order, outline an
 same run rebuilds. Its goals are no cell added, removed, moved or resized and at most 30 rerouted nets. The own checks run
 on the 1.4 layout with the nine spares named in ``SPARE_USED``, and the spare report lists them with their groups. ``make
 stop-handoff`` runs it all from an empty build folder.
+
+Release 1.5: power recovery of the 1100 MHz grade
+-------------------------------------------------
+
+At 1.1 GHz a slice draws 42.23 mW on the bench's workload, and the chip's 64 slices 2.7 W. Release 1.5 cuts a slice to at
+most 38.0 mW on the same workload at 909 ps, with the function of 1.4 in every cycle and every target of the grade, on a new
+synthesis and layout in the slot of 1.0 (outline, ports, pin positions and pin order). The 1.3 spare groups are placed
+again on it by the spare stage, so 1.5 is a base for later metal-only changes.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Of the 42.23 mW, 23.1 mW is the specification's fixed SRAM power and 9.47 mW is what the SRAMs' timing views charge, 8.54
+mW of it on their clock pins, which the views charge on every edge whatever the chip enable. The capture, histogram and
+adaptation regions run 46.9% of the workload, and each of their SRAMs sees every one of those edges, while the workload
+enables them in 1.6% to 19.9% of the cycles. ``runs/power-breakdown.rst`` has the figures by kind, SRAM, clock gate and
+unit, and shows that a gated clock net is charged by its simulated toggles.
+
+The SRAM gates
+~~~~~~~~~~~~~~
+
+Each SRAM wrapper clocks its macro through a gate of its own, enabled by the macro's chip enable, with ``scan_en`` as its
+test enable. The macro's read data hold while its chip enable is low, so an edge that the gate takes away changes nothing.
+The changes are patches in ``power/``, applied on top of the 1.4 copy, so every file of 1.0 to 1.4 stays:
+
+=========================  ====================================================================================
+Patch                      Change
+=========================  ====================================================================================
+``power/rtl.patch``        ``ICGx5_ASAP7_75t_L u_gate`` in each SRAM wrapper (CLK, ENA = ``ce``, SE = ``scan_en``),
+                           and ``scan_en`` passed into the kernel-store, capture, histogram and adaptation units
+``power/flow.patch``       the tree scripts hang each SRAM gate from the tree net that brings its SRAM closest to the
+                           mean arrival of its tap's registers; the trunk report lists each SRAM gate
+=========================  ====================================================================================
+
+The gate drives the SRAM clock pin (25 fF), so it is a strong LVT cell: the regional gates' ICGx2 in RVT would add about
+50 ps at that pin. A gate sits beside its SRAM's clock pin and is driven from a net 58 to 60 ps earlier than its SRAM, one
+or two nets above the leaf buffer that clocks the registers around it. Its enable is timed at its own clock pin, where
+the chip enable paths keep more than 100 ps (``runs/power-tree.rst``). In scan shift the gates pass every edge, as the
+SRAM clock pins saw in 1.4.
+
+From the workload's access shares the SRAM gates should remove about 7.2 mW, less their own clock power, which covers
+the 4.2 mW that the goal needs. The later levers (region enables that follow activity, local gates on wide registers, a
+lighter gated tree, size and threshold recovery) are therefore not taken, since each would spend some of the thin
+margins for power that the goal does not need.
+
+Proof of the function
+~~~~~~~~~~~~~~~~~~~~~
+
+``make power-lockstep`` runs the 1.4 and 1.5 RTL in one simulation under a wrapper named ``rxeq``, on the locked bench's
+twelve runs and on two random runs of four million core cycles each, and compares every output on every edge of both
+clocks and every SRAM's contents at the end. The random runs carry register traffic, CTRL changes, resets of each domain
+alone, a configuration field written before a core reset and then only CTRL written, and histograms across kernel swaps.
+``make power-lockstep-bad`` must fail on a copy whose kernel-store gate takes its enable one cycle late. The sign-off's
+equivalence and RTL checks compare the 1.5 layout with its own synthesis and RTL.

@@ -31,6 +31,22 @@ rxeq_1100,setup_slack_ns,0.017323
 rxeq_1100,synth_cells,39967
 rxeq_1100,timed_endpoints,28434
 rxeq_1100,wire_length_um,370668
+rxeq_1100_power,bench_cycles,16583
+rxeq_1100_power,bench_decisions_per_kcycle,968
+rxeq_1100_power,bench_latency_cycles,10
+rxeq_1100_power,cell_area_um2,6792.75
+rxeq_1100_power,core_area_um2,25334.2
+rxeq_1100_power,die_area_um2,26041
+rxeq_1100_power,excepted_endpoints,332
+rxeq_1100_power,exceptions,26
+rxeq_1100_power,hold_slack_ns,0.008837
+rxeq_1100_power,max_delays_ns,1.909
+rxeq_1100_power,period_ns,0.909
+rxeq_1100_power,power_mw,34.8657
+rxeq_1100_power,setup_slack_ns,0.023129
+rxeq_1100_power,synth_cells,39898
+rxeq_1100_power,timed_endpoints,28448
+rxeq_1100_power,wire_length_um,362695
 rxeq_1100_spares,bench_cycles,16583
 rxeq_1100_spares,bench_decisions_per_kcycle,968
 rxeq_1100_spares,bench_latency_cycles,10
