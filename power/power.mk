@@ -159,3 +159,5 @@ ci-power: $(POWER)/design.json
 	signoff run signoff/$(TOP)_1100_power.toml --early $(POWER_BUILD)/gpl.def --out build/signoff-ci-power-early
 	signoff run signoff/$(TOP)_1100_power.toml --only lock,design,bench -j 4 --out build/signoff-ci-power
 	@$(MAKE) --no-print-directory power-lockstep-short
+
+include power/stage_power.mk
