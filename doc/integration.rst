@@ -349,3 +349,30 @@ Address    Name         Type   Use by firmware
 * Setting SAMPLE_EN again while the path is stopping keeps the open block going, with no word lost.
 
 While SAMPLE_EN stays 1, decisions, latency, throughput and every cycle are those of release 1.3.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new synthesis and layout of the 1.4 function with a clock gate in front of each SRAM, in the slot of
+1.0. Outline, ports, pin positions, pin order, supply pins and the abstract's footprint are those of 1.0, which the
+sign-off's frozen check holds against the 1.0 layout, so the top places 1.5 where it placed 1.0 to 1.4. Every register,
+port and cycle behaves as in 1.4, STATUS[9] included, and firmware needs no change.
+
+What changes for the top:
+
+=========================================  ====================  ====================  ===============================
+Figure                                     1.4                   1.5                   Source
+=========================================  ====================  ====================  ===============================
+Power of a slice on the workload           42.23 mW              34.87 mW              sign-off power (estimates)
+Power of the chip's 64 slices              2.70 W                2.23 W                64 times the above
+Mean clk_core port register arrival, SS    210.3 ps              214.6 ps              sign-off clock check
+Same at TT and FF                          151.7 ps, 119.2 ps    154.7 ps, 121.3 ps    sign-off clock check
+Mean clk_reg port register arrival, SS     57.2 ps               60.6 ps               sign-off clock check
+Static IR drop at that power               0.98%                 0.79%                 sign-off IR check
+=========================================  ====================  ====================  ===============================
+
+Port budgets count from the mean clock arrival at the port registers, so a top balanced to 1.4's arrival sees 1.5's
+clk_core port registers 4.3 ps later at SS (3.0 ps at TT, 2.1 ps at FF). The top takes the hand-off views that
+``make power-views`` writes from the 1.5 layout with the scripts of 1.0, timing models included, and balances to their
+latencies. The power grid, its straps and the supply pins are those of the grade, and the lower current only eases the
+top's grid.

@@ -78,3 +78,25 @@ with 0 ps to spare, against 2 ps for the grade's, and the worst placement paths 
 RTL 1.5 does not touch. Repair after the tree closed them. Global routing left 43 gcell edges over their adjusted
 capacity by 45 tracks, all with free tracks (85 edges and 86 tracks in the grade), and the detailed router's last pass
 found no violation.
+
+Power before detailed routing
+-----------------------------
+
+The flow's own power report (``make stage-power STAGE_DEF=...``, ``power/stage_power.mk``) runs the bench's workload run
+on a stage's netlist, reads its activity and reports the power on placement wires at TT. On the routed 1.4 layout it
+gives 42.33 mW against the sign-off's 42.23 mW (``make stage-power-calibrate``: clock +0.07 mW, combinational +0.03 mW,
+the SRAM views within 0.01 mW). On the third run's layout:
+
+==========================  =========  =========  =========  =========  ===========  ============
+Layout                      Total      Clock      Seq        Comb       SRAM views   Fixed SRAM
+==========================  =========  =========  =========  =========  ===========  ============
+1.2 global route            42.27 mW   1.794      3.660      4.253      9.468        23.10
+1.5 tree                    34.89 mW   1.704      3.662      4.207      2.216        23.10
+1.5 global route            34.92 mW   1.704      3.664      4.237      2.216        23.10
+==========================  =========  =========  =========  =========  ===========  ============
+
+The SRAM clock pins run at 1.7% (gradient banks), 5.2% (snapshot banks), 19.9% and 8.2% (histogram banks) and 1.6%
+(kernel store) of the clk_core edges, against 46.9% and 7.6% in 1.4. Detailed routing of the third run had started
+before this report existed, on the estimate from the access shares (``runs/power-breakdown.rst``); the report, run
+afterwards on that run's tree and global-route layouts, gave 3.1 mW under the goal, within 0.06 mW of the sign-off's
+figure on the routed layout (34.87 mW).
