@@ -432,7 +432,10 @@ were not taken; their runs are in place for a later revision.
        against ``make stop-arrivals`` (the launching flops', port registers' and ungated flops' arrivals on both
        layouts), with the sign-off's port budgets. The 1.5 tree comes from the 1.2 scripts on a new placement, and its
        arrivals came out up to 11 ps later than 1.4's, while the enable and port margins came out wider
-       (``runs/power-signoff.rst``); this is listed as open in the README
+       (``runs/power-signoff.rst``). ``make power-tap-arrivals`` and ``make stop-tap-arrivals`` trace it to the taps
+       that the balancing step left above its own target; a run whose balancing keeps every tap below it met the
+       arrivals but for the decision-output registers and spent 3.0 ps of setup and 2.8 ps of FF hold, so it was not
+       taken (``runs/power-tree.rst``). This is listed as open in the README
    * - V4
      - The histogram unit's slot and phase counter changes on every edge behind the histogram gate. Wake flags that
        follow the bank's two busy cycles freeze the counter after one sample, so the histograms stop; flags that follow

@@ -78,6 +78,25 @@ stop-arrivals: $(STOP)/design.json
 	  || { tail -20 $(STOP)/arrivals.log; exit 1; }
 	@grep "^Arrivals" $(STOP)/arrivals.log | sed "s/^Arrivals/Arrivals 1.4/"
 
+# The same arrivals tap by tap, on both layouts with the same parasitics (runs/power-tree.rst, arrivals of V3).
+POWER_TAP_ARRIVALS = CORNER_LIBS="$(call corner_libs,SS)" LEFS="$(TECH_LEF) $(CELL_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+  openroad -threads $(THREADS) -exit power/tap_arrivals.tcl
+
+.PHONY: power-tap-arrivals stop-tap-arrivals
+power-tap-arrivals: $(POWER)/design.json
+	@test -f $(POWER_BUILD)/spare/final.def || { echo "FAIL: no 1.5 layout $(POWER_BUILD)/spare/final.def"; exit 1; }
+	@LAYOUT_DEF=$(POWER_BUILD)/spare/final.def LAYOUT_SPEF=$(POWER_RESULTS)/spares/6_final_margins.spef \
+	  RXEQ_SDC=$(POWER_SRC)/constraints/func.sdc $(POWER_TAP_ARRIVALS) > $(POWER)/tap_arrivals.log 2>&1 \
+	  || { tail -20 $(POWER)/tap_arrivals.log; exit 1; }
+	@grep "^Tap" $(POWER)/tap_arrivals.log | sed "s/^Tap/Tap 1.5/"
+
+stop-tap-arrivals: $(STOP)/design.json
+	@test -f $(GRADE_BUILD)/stop/final.def || { echo "FAIL: no 1.4 layout $(GRADE_BUILD)/stop/final.def"; exit 1; }
+	@LAYOUT_DEF=$(GRADE_BUILD)/stop/final.def LAYOUT_SPEF=$(GRADE_RESULTS)/stop/6_final_margins.spef \
+	  RXEQ_SDC=$(STOP_SRC)/constraints/func.sdc $(POWER_TAP_ARRIVALS) > $(STOP)/tap_arrivals.log 2>&1 \
+	  || { tail -20 $(STOP)/tap_arrivals.log; exit 1; }
+	@grep "^Tap" $(STOP)/tap_arrivals.log | sed "s/^Tap/Tap 1.4/"
+
 # POWER BREAKDOWN
 # Power by kind, SRAM, clock gate and unit from a sign-off run's own folder: make power-breakdown, or
 # make power-breakdown POWER_SIGNOFF=build/signoff/rxeq_1100_stop for release 1.4.
