@@ -794,3 +794,24 @@ The bench holds to these choices of the specification: the start word that ends 
 SAMPLE_EN while the path waits for a start changes nothing, a register-domain reset lets the stop go on, and a block that a
 start word ends while stopping gives only its kept words and is not judged. With back-to-back blocks and index 65 at edge
 c + 2, a write acting at c + 4 lets the next start word open one more block, which runs to its index 65.
+
+Release 1.5 proof of function
+-----------------------------
+
+Release 1.5 changes the function of no register, port or cycle: it adds a clock gate in front of each SRAM, enabled by
+that macro's chip enable, and passes ``scan_en`` to the gates. The bench, its patches and its vectors are those of 1.4
+and stay as they are. The sign-off's bench check runs its twelve runs on the 1.5 copy, and its equivalence check proves
+the 1.5 netlist against the 1.5 RTL (``runs/power-signoff.rst``).
+
+What 1.5 adds is a lockstep comparison of the 1.4 and 1.5 RTL in one simulation (``make power-lockstep``,
+``power/lockstep/``): every output port of both copies compared at both edges of both clocks, and every SRAM entry at
+the end, on the bench's twelve runs and on two random seeds of four million core cycles of the project's own harness
+(register traffic, CTRL bits changed in mid-traffic, a reset of each domain alone in mid-traffic, the review's V2
+sequence and histograms across kernel swaps for V4). It gave 0 mismatches in every run, and it fails as required on a
+copy whose kernel-store gate takes its enable one cycle late (``make power-lockstep-bad``). CI runs its short form.
+``runs/power-lockstep.rst`` gives the runs and what the comparison does not show: scan shift, some ``reg_rdata`` bits in
+some bench runs, faults common to both releases, and an enable set more often than needed, which changes only the power.
+
+The sign-off's mutant check drew two mutants on the changed lines, ``scan_en`` stuck at 0 at the SE pin of two SRAM
+gates, and set both aside by its rule for scan-mode-only logic, so no test judges the gates' test enable; it drew a
+third in a changed wrapper (the kernel store's write enable stuck at 0), which the bench caught.

@@ -20,6 +20,39 @@ The frozen check held ports, pins, pin order and outline against the 1.0 layout.
 latency, die area) and power at most 38.0 mW. The record check only wrote its 16 figures in this run, which the release
 run then compares with.
 
+Release run
+-----------
+
+``make power-handoff`` in a clean clone at ``1597e47`` (power-signoff run), from an empty build folder: the 1.0 layout
+and the 1.5 layout with its spares side by side, then ``signoff run signoff/rxeq_1100_power.toml --release``, the
+margins and arrivals, the power breakdown, every own check with the spare report, and the views with their checks. The
+whole target took 35 minutes on this machine, 19 of them in the sign-off, while the 1.0 to 1.4 rebuilds shared it.
+
+::
+
+  PASS  frozen       4 of 4 items passed, 324 s
+  PASS  lvs          7 of 7 items passed, 491 s
+  PASS  gatesim      24 of 24 items passed, 894 s
+  PASS  power        4 of 4 items passed, 932 s
+  PASS  mutants      2 of 2 items passed, 1091 s
+  PASS  ir           2 of 2 items passed, 1091 s
+  PASS  drc          3 of 3 items passed, 1096 s
+  PASS  rtl          7 of 7 items passed, 1125 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  figures: bench_decisions_per_kcycle=968 bench_latency_cycles=10 bench_cycles=16583 synth_cells=39898 die_area_um2=26041 core_area_um2=25334 cell_area_um2=6792.7 wire_length_um=3.6269e+05 power_mw=34.866 period_ns=0.909 setup_slack_ns=0.023129 hold_slack_ns=0.008837 timed_endpoints=28448 exceptions=26 excepted_endpoints=332 max_delays_ns=1.909
+  SIGNOFF PASS rxeq_1100_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check passed against the record run's figures, and the 1.5 DEF files (``final.def`` and
+``spare/final.def``) are byte-identical to the record run's. Its spare GDS has another hash; the record run's file was
+not kept, so whether it differs only in the records' time stamps, as for 1.0 to 1.4, was not checked. The mutant
+draw gave the record run's verdicts (29 of 30 and 20 of 20, #19 surviving, #20 and #23 set aside). Every step after the
+sign-off passed: ``power-margins``, ``power-breakdown`` (the figures below), ``power-checks`` (trunk report and its bad
+case, floorplan check and its bad case, the own checks, the spare report and the bad cases of the spare rules: 0 failed)
+and ``power-views`` (GDS, abstract, SS, FF and TT models and SPEF, every view check and the bad view cases: 0 failed).
+The same clone then ran ``make power-lockstep`` (14 runs, 0 failed) and ``make power-lockstep-bad`` (failed on the late
+enable, as it must; ``runs/power-lockstep.rst``).
+
 Power
 -----
 
