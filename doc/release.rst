@@ -345,3 +345,89 @@ Open items and what is not checked
 * As for 1.3: capture mode and test coverage, the RTL compare points that rest on random simulation (316 in the release
   run), the IR drop with the chip's real connection to the straps, the SRAMs' typical-only timing and power, and any use of
   the views by a top.
+
+Release 1.5
+===========
+
+Release 1.5 is the power recovery of the 1100 MHz grade: a new synthesis and layout (all layers) of the 1.4 function
+with a clock gate in front of each SRAM, enabled by that macro's chip enable with ``scan_en`` as its test enable, in the
+slot of 1.0. A slice draws 34.87 mW on the bench's workload at 909 ps, against 42.23 mW in 1.4 and a goal of at most
+38.0 mW. Outline, ports, pin positions and pin order are those of 1.0; every register, port and cycle behaves as in
+1.4, STATUS[9] included. The 1.3 spare groups are placed again on the new layout. Releases 1.0 to 1.4 stay buildable
+and signed off at the same commit.
+
+What is released
+----------------
+
+==========================  ============================================================================================
+Item                        Where it comes from
+==========================  ============================================================================================
+Release commit              the commit that adds this section; its sources of 1.5 (``power/*.patch``, the flow scripts
+                            and constraints) are those of ``434dc30``, from which the record run's layout was built,
+                            and of ``1597e47``, the release run's clone
+Change                      ``power/rtl.patch`` (a clock gate, ICGx5 in LVT, in each SRAM wrapper, and ``scan_en`` to
+                            the units that hold the wrappers) and ``power/flow.patch`` (each gate hung on the net of
+                            its tap's tree that brings its SRAM nearest the tap's register mean, and the gates'
+                            table in the trunk report), on the 1.4 copy of the sources
+Specification               the plan's release 1.5 section and the design review's rows V1 to V4
+Sign-off                    SIGNOFF PASS under the release bars on ``signoff/rxeq_1100_power.toml`` (30 checks), with
+                            the frozen table against the 1.0 layout rebuilt in the same run, the goals (throughput,
+                            latency, die area, power at most 38.0 mW) and the record, and every own check on the 1.5
+                            layout passing: ``make power-handoff`` in a clean clone at ``1597e47`` (power-signoff run)
+Hand-off views              GDS, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of both modes,
+                            written by the same ``make power-handoff`` from the 1.5 layout, all view checks passing
+Proof of function           the lockstep comparison of the 1.4 and 1.5 RTL on the bench's twelve runs and two random
+                            seeds of four million cycles, 0 mismatches, and its fail-once run
+                            (``runs/power-lockstep.rst``)
+Run records                 ``runs/power-breakdown.rst``, ``runs/power-tree.rst``, ``runs/power-signoff.rst``,
+                            ``runs/power-lockstep.rst``, ``runs/power-drc.rst``
+==========================  ============================================================================================
+
+Figures
+-------
+
+==========================================  ======================================  ======================================
+Figure                                      1.4 (stop-signoff)                      1.5 (power-record, power-signoff)
+==========================================  ======================================  ======================================
+Power on the workload (estimate)            42.23 mW                                34.87 mW (goal at most 38.0 mW)
+Of which the SRAMs' timing views            9.47 mW                                 2.22 mW
+Setup slack, func, SS                       +18.1 ps                                +23.1 ps
+Hold slack, FF                              +8.9 ps at ``scan_in[0]``               +8.8 ps at ``reg_addr[11]``
+clk_core insertion, skew (trunk report)     179.4 to 253.8 ps, 74.4 ps              180.6 to 251.6 ps, 71.0 ps
+Regional gate arrival                       30.5 to 31.2 ps                         30.3 to 31.0 ps
+Worst regional gate enable setup            +74.7 ps                                +87.0 ps
+Worst SRAM gate enable setup                                                        +102.4 ps (snapshot bank 0)
+clk_core flops behind a regional gate       94.7%                                   94.7%
+Static IR drop                              0.98%                                   0.79%
+LVT share, SLVT share                       34.8%, 0                                35.6%, 0
+Decision output setup, SS (sign-off)        +151.4 ps at ``dec_valid``              +159.4 ps at ``dec_valid``
+Cells                                       45,924 placed                           46,176 placed (840 spares)
+==========================================  ======================================  ======================================
+
+Throughput (968 per 1000 cycles), latency (exactly 10 cycles) and the bench's results are those of 1.4. The power
+figures rest on the SRAMs' typical timing views and the specification's fixed SRAM power (23.1 mW of the total), so
+they are estimates.
+
+In a clean clone at ``1597e47``, 1.4, 1.3, 1.2 and 1.1 (30 checks each, release bars) and 1.0 (29 checks) gave SIGNOFF
+PASS with their record checks passing, and every own check of each passed. Their DEF files and netlists are
+byte-identical to those that a clean clone at ``e5a74aa``, the 1.4 release commit, built (``runs/power-signoff.rst``).
+CI (``.ci/run`` on a clean clone of ``2f1ae8e``, bare PATH, empty HOME) passed its 13 steps in 34 minutes, above the
+about 20 minutes asked (README, State).
+
+Open items and what is not checked
+----------------------------------
+
+* V3 of the design review: the ungated flops, the enable launchers and the port registers arrive 1 to 11 ps later than
+  in 1.4, though the margins that V3 protects came out wider; a balancing that kept every tap below its target (run D)
+  missed the ``dec_*`` registers by 1.7 ps and spent setup and FF hold, and was not taken (``runs/power-tree.rst``).
+* FF hold is 0.1 ps thinner than 1.4's (+8.8 ps against +8.9 ps), on a clk_reg port input that the SRAM gates do not
+  reach.
+* The gates' test enable: the sign-off's mutants on the SE pins were set aside as scan-mode-only logic, the lockstep
+  comparison keeps ``scan_en`` at 0, and the SRAMs are in no scan chain, so no test judges that pin.
+* A gate enable set more often than needed changes only the power; the power check and the SRAM clock shares show it,
+  no functional test does.
+* The spare stage's limit on a group's move is 3 um for 1.5 (2 um for 1.3); one group moved 2.5 um.
+* CI takes 34 minutes, 9 of them in the 1.5 step.
+* DRC: eleven draws covered 154 of the 280 windows; 56 outside the notch were not seen drawn (``runs/power-drc.rst``).
+* As for 1.4: capture mode and test coverage, the RTL compare points that rest on random simulation, the IR drop with
+  the chip's real connection to the straps, the SRAMs' typical-only timing and power, and any use of the views by a top.

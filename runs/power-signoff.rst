@@ -53,6 +53,28 @@ and ``power-views`` (GDS, abstract, SS, FF and TT models and SPEF, every view ch
 The same clone then ran ``make power-lockstep`` (14 runs, 0 failed) and ``make power-lockstep-bad`` (failed on the late
 enable, as it must; ``runs/power-lockstep.rst``).
 
+Releases 1.0 to 1.4 at this commit
+----------------------------------
+
+In a second clean clone at ``1597e47``, ``make grade-stop-final``, ``make final`` and ``make framing-final`` rebuilt
+releases 1.0 to 1.4, and a third clean clone at ``e5a74aa``, the 1.4 release commit, built the same five layouts on the
+same machine. The DEF files and netlists of the two clones are byte-identical (SHA-256, first 16 digits):
+
+=======  ====================================================  ==================  ==================
+Release  Layout                                                DEF                 Netlist
+=======  ====================================================  ==================  ==================
+1.0      ``build/rxeq/final``                                  27a2bd158a211db0    6355d4b052a9f004
+1.1      ``build/framing/final``                               42a0829a15df8278    b3c1b27750cb17bc
+1.2      ``build/grade/src/build/rxeq/final``                  83e86ac9e908037b    9e761f86898cc3ba
+1.3      ``build/grade/src/build/rxeq/spare/final``            14d1f819c3971a0b    65a67582b2a5b642
+1.4      ``build/grade/src/build/rxeq/stop/final``             af3c072b0539b253    653dc7f20d8bbc09
+=======  ====================================================  ==================  ==================
+
+The GDS files of the two clones
+differ in their hashes, and are equal once the time stamps of the library and cell records (BGNLIB, BGNSTR) are zeroed,
+as a short script compared; the same script tells the 1.3 and 1.4 GDS files apart. The sign-offs of 1.0 to 1.4 on the
+layouts of the ``1597e47`` clone are in the README (State).
+
 Power
 -----
 

@@ -320,3 +320,93 @@ place-and-route tool's own timer on placement parasitics, ideal clocks before th
      - n/a
      - n/a
      - 0 (17 of 17 changed-wire windows drawn)
+   * - `power-breakdown <power-breakdown.rst>`_ (the 1.4 sign-off's power by kind, SRAM and unit; levers ranked)
+     - 7a27be0
+     - sign-off power
+     - 45,924
+     - 6,774
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `power-tree <power-tree.rst>`_ run A (SRAM gates ICGx2 in RVT at the net above the leaf buffer)
+     - before 434dc30, not kept
+     - tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+   * - `power-tree <power-tree.rst>`_ run B (ICGx5 in LVT, latest-register rule: skew 84.2 ps, missed)
+     - before 434dc30, not kept
+     - tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+   * - `power-tree <power-tree.rst>`_ run C (ICGx5 in LVT, tap-mean rule: skew 71.8 ps at global route)
+     - 434dc30
+     - GDS with spares
+     - 46,176
+     - 6,793
+     - +15.9 (flow timer, SS, extracted)
+     - 0
+     - +8.5 (flow timer, FF)
+     - 43 edges, all with free tracks
+     - 0 (router)
+   * - `power-tree <power-tree.rst>`_ run D (balancing kept below its target, for V3; not taken)
+     - 1597e47 and a scratch change
+     - GDS with spares
+     - n/a
+     - n/a
+     - +12.9 (flow timer, SS, extracted)
+     - 0
+     - +5.7 (flow timer, FF)
+     - n/a
+     - 0 (router)
+   * - `power-record <power-signoff.rst>`_ (``signoff run --record``, SIGNOFF PASS, 34.87 mW)
+     - 434dc30
+     - GDS, sign-off
+     - 46,176
+     - 6,793
+     - +23.1 (sign-off, SS)
+     - 0
+     - +8.8 (sign-off, FF)
+     - n/a
+     - 0
+   * - `power-signoff <power-signoff.rst>`_ (``make power-handoff``: SIGNOFF PASS under the release bars)
+     - 1597e47
+     - GDS, sign-off, views
+     - 46,176
+     - 6,793
+     - +23.1 (sign-off, SS)
+     - 0
+     - +8.8 (sign-off, FF)
+     - n/a
+     - 0
+   * - `power-lockstep <power-lockstep.rst>`_ (1.4 and 1.5 RTL in lockstep, 14 runs and the late-enable case)
+     - 1597e47
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `power-drc <power-drc.rst>`_ (ten seeded DRC draws on the 1.5 layout)
+     - 1597e47
+     - DRC
+     - 46,176
+     - 6,793
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (154 of 280 windows drawn in eleven draws)

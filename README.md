@@ -21,6 +21,7 @@ edge of the corner region, histogram banks in the east leg, the notch (ADC back 
 | 1.2, 1100 MHz grade of 1.1 | d93bb87 (tag `v1.2` where tags are kept) | grade-signoff: `make grade-handoff` at a283578 | signed off: SIGNOFF PASS under the release bars (30 passed), every own check and view check passing |
 | 1.3, spare cells in the 1.2 layout | 7df8adc (tag `v1.3` where tags are kept) | spares-signoff: `make spares-handoff` at c7cdc69 | signed off: SIGNOFF PASS under the release bars (30 passed), every own check and view check passing |
 | 1.4, stop at the block boundary, metal-only on 1.3 | e5a74aa (tag `v1.4` where tags are kept) | stop-signoff: `make stop-handoff` at 29657f8 | signed off: SIGNOFF PASS under the release bars (30 passed), every own check and view check passing |
+| 1.5, power recovery of the 1100 MHz grade, all layers | the commit that adds this row (`doc/release.rst`) | power-record (layout of 434dc30); power-signoff: `make power-handoff` at 1597e47 | signed off: SIGNOFF PASS under the release bars (30 passed), 34.87 mW against a goal of 38.0 mW, every own check and view check passing; the review's V3 arrival wording is open (State) |
 
 Release 1.1 is an ECO on the 1.0 layout. Its RTL, constraint, model and bench changes are patches in `eco/framing/`, applied
 to a copy of the sources. The RTL, bench, model, vectors, constraints and flow scripts of release 1.0 are unchanged since
@@ -48,6 +49,15 @@ the fill stay. The RTL, model and bench changes are patches in `eco/stop/` on th
 equivalence and RTL checks prove the changed layout, and the metal-only stage (`eco/stop_cut.py`, `eco/stop.tcl`) finds
 the cut in the 1.3 netlist by function and rewires the nearest spares (`runs/stop-change.rst`).
 
+Release 1.5 is the power recovery of the 1100 MHz grade: a new synthesis and layout (all layers) of the 1.4 function in
+the slot of 1.0, with a clock gate (ICGx5, LVT) in each SRAM wrapper, enabled by that macro's chip enable, with
+`scan_en` as its test enable. The gates cut the SRAM clock pins from 46.9% of the workload's edges to 1.6% to 19.9%, and
+a slice from 42.23 mW to 34.87 mW on the bench's workload at 909 ps (goal: at most 38.0 mW), so the plan's later levers
+were not taken. Its sources are the 1.4 copy with `power/rtl.patch` and `power/flow.patch`; the flow hangs each gate on
+the net of its tap's tree that brings its SRAM nearest the tap's register mean (`runs/power-tree.rst`). The 1.3 spare
+groups are placed again on it by the spare stage. A lockstep comparison of the 1.4 and 1.5 RTL shows the same outputs
+on every edge and the same SRAM contents (`runs/power-lockstep.rst`).
+
 ## Targets and results
 
 Release 1.0 figures come from the signoff-closure run (`runs/signoff-closure.rst`), release 1.1 figures from the eco-framing
@@ -55,27 +65,29 @@ runs (`runs/eco-framing.rst`), release 1.2 figures from the grade-signoff runs (
 0781553 and the release run at a283578 gave the same figures), release 1.3 figures from the spares runs
 (`runs/spares-stage.rst`, `runs/spares-signoff.rst`; the record at 627d03c and the release run at c7cdc69 gave the same
 figures), release 1.4 figures from the stop runs (`runs/stop-change.rst`, `runs/stop-signoff.rst`; the record with the
-layout of a77eea3 and the release run at 29657f8 gave the same figures on byte-identical DEF files). The 1.2 targets are those of 1.0 but the clk_core period of 909 ps, a symbol latency of exactly 10 cycles and the
-SRAM power for IR scaled to the clock; 1.3 and 1.4 keep those of 1.2.
+layout of a77eea3 and the release run at 29657f8 gave the same figures on byte-identical DEF files), release 1.5 figures
+from the power runs (`runs/power-signoff.rst`; the record with the layout of 434dc30 and the release run at 1597e47 gave
+the same figures on byte-identical DEF files). The 1.2 targets are those of 1.0 but the clk_core period of 909 ps, a symbol latency of exactly 10 cycles and the
+SRAM power for IR scaled to the clock; 1.3, 1.4 and 1.5 keep those of 1.2.
 
-| Target (specification) | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 |
-|---|---|---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, at the release's clock | slack >= 0 | +43.3 ps (func), +671 ps (shift) | +43.3 ps (func), +632 ps (shift) | +17.3 ps (func, at 1.1 GHz), +679 ps (shift) | +18.1 ps (func, at 1.1 GHz), +679 ps (shift) | +18.1 ps (func, at 1.1 GHz), +679 ps (shift) |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +2.6 ps (FF, both modes, at `scan_in[0]`) | +2.7 ps (FF, both modes, at `scan_in[0]`) | +9.4 ps (FF, both modes, at `scan_in[0]`) | +8.5 ps (FF, both modes, at `scan_in[0]`) | +8.9 ps (FF, both modes, at `scan_in[0]`) |
-| Sample input delay 350 ps, decision output delay 500 ps, register port 4.0 ns | in the SDC | sign-off sdc and slack pass | sign-off sdc and slack pass | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +151.4 ps |
-| Throughput | >= 960 decision words per 1000 cycles | 968 | 968 | 968 (8.8 GBd at 1.1 GHz) | 968 | 968 |
-| Sample pin to decision pin latency | <= 11 cycles | 10 | 10 | 10 (exactly 10, a goal of the grade) | 10 (exactly 10) | 10 (exactly 10) |
-| clk_core insertion delay, SRAM clock pins included | <= 350 ps | 177.0 to 253.0 ps | 177.0 to 253.0 ps | 179.4 to 253.7 ps | 179.4 to 253.8 ps | 179.4 to 253.8 ps |
-| clk_core skew | <= 80 ps | 76.0 ps (trunk report, derates included); 28.1 ps by sign-off's path measure | 76.0 ps; 28.1 ps | 74.3 ps; 26.3 ps | 74.4 ps; 26.5 ps | 74.4 ps; 26.5 ps |
-| Clock arrival at every regional gate | <= 140 ps | 30.5 to 31.2 ps | 30.5 to 31.2 ps | 30.4 to 31.1 ps | 30.5 to 31.2 ps | 30.5 to 31.2 ps |
-| Gate enables at each gate's own arrival | slack >= 0 | setup +142.6 ps, hold +346.2 ps (worst) | setup +130.0 ps, hold +347.9 ps (worst) | setup +74.9 ps, hold +328.0 ps (worst) | setup +74.7 ps, hold +329.8 ps (worst) | setup +74.7 ps, hold +329.8 ps (worst) |
-| clk_core flops behind a regional gate | >= 90% | 95.0% (6,331 of 6,663) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683; the 70 spare flops apart) | 94.7% (as 1.3) |
-| Full scan | every flop in a chain | 6,747 of 6,747 flops in 8 chains; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; the 70 spare flops stay outside the chains by design | 6,767 of 6,767; no spare flop used |
-| SLVT share of cells | <= 25% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% |
-| Starting utilization | 54% | 54.0% of the L-shaped core, outline frozen at 197.64 x 131.76 um | 54.1% (patched netlist), same outline | 54.4% (synthesis with the area goal), same outline | 54.4% (the 1.2 netlist), same outline | 54.4% (the 1.2 netlist), same outline |
-| Static IR drop per rail, fed at the M9 supply pins | <= 3% | VDD 0.89%, VSS 0.90% | VDD 0.89%, VSS 0.90% | VDD 0.97%, VSS 0.98% (SRAM power scaled to 1.1 GHz) | VDD 0.97%, VSS 0.98% | VDD 0.97%, VSS 0.98% |
-| DRC, LVS, routing | clean | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's; every changed-wire window drawn |
-| Size | about 50,000 cells (estimate) | 44,178 placed (38,913 synthesized) at QUAD_TERMS = 4, the nearest of 2 to 4 | 44,334 placed | 45,084 placed (39,967 synthesized) | 45,924 placed: 45,084 of 1.2 and 840 spare cells | 45,924 placed, the cells of 1.3; 9 spares in use |
+| Target (specification) | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 |
+|---|---|---|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, at the release's clock | slack >= 0 | +43.3 ps (func), +671 ps (shift) | +43.3 ps (func), +632 ps (shift) | +17.3 ps (func, at 1.1 GHz), +679 ps (shift) | +18.1 ps (func, at 1.1 GHz), +679 ps (shift) | +18.1 ps (func, at 1.1 GHz), +679 ps (shift) | +23.1 ps (func, at 1.1 GHz), +647.6 ps (shift) |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +2.6 ps (FF, both modes, at `scan_in[0]`) | +2.7 ps (FF, both modes, at `scan_in[0]`) | +9.4 ps (FF, both modes, at `scan_in[0]`) | +8.5 ps (FF, both modes, at `scan_in[0]`) | +8.9 ps (FF, both modes, at `scan_in[0]`) | +8.8 ps (FF, both modes, at `reg_addr[11]`) |
+| Sample input delay 350 ps, decision output delay 500 ps, register port 4.0 ns | in the SDC | sign-off sdc and slack pass | sign-off sdc and slack pass | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +159.4 ps |
+| Throughput | >= 960 decision words per 1000 cycles | 968 | 968 | 968 (8.8 GBd at 1.1 GHz) | 968 | 968 | 968 |
+| Sample pin to decision pin latency | <= 11 cycles | 10 | 10 | 10 (exactly 10, a goal of the grade) | 10 (exactly 10) | 10 (exactly 10) | 10 (exactly 10) |
+| clk_core insertion delay, SRAM clock pins included | <= 350 ps | 177.0 to 253.0 ps | 177.0 to 253.0 ps | 179.4 to 253.7 ps | 179.4 to 253.8 ps | 179.4 to 253.8 ps | 180.6 to 251.6 ps |
+| clk_core skew | <= 80 ps | 76.0 ps (trunk report, derates included); 28.1 ps by sign-off's path measure | 76.0 ps; 28.1 ps | 74.3 ps; 26.3 ps | 74.4 ps; 26.5 ps | 74.4 ps; 26.5 ps | 71.0 ps; 23.3 ps |
+| Clock arrival at every regional gate | <= 140 ps | 30.5 to 31.2 ps | 30.5 to 31.2 ps | 30.4 to 31.1 ps | 30.5 to 31.2 ps | 30.5 to 31.2 ps | 30.3 to 31.0 ps |
+| Gate enables at each gate's own arrival | slack >= 0 | setup +142.6 ps, hold +346.2 ps (worst) | setup +130.0 ps, hold +347.9 ps (worst) | setup +74.9 ps, hold +328.0 ps (worst) | setup +74.7 ps, hold +329.8 ps (worst) | setup +74.7 ps, hold +329.8 ps (worst) | regional setup +87.0 ps, hold +345.5 ps; SRAM gates setup +102.4 ps, hold +223.2 ps (worst) |
+| clk_core flops behind a regional gate | >= 90% | 95.0% (6,331 of 6,663) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683; the 70 spare flops apart) | 94.7% (as 1.3) | 94.7% (6,331 of 6,683; the 70 spare flops apart) |
+| Full scan | every flop in a chain | 6,747 of 6,747 flops in 8 chains; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; the 70 spare flops stay outside the chains by design | 6,767 of 6,767; no spare flop used | 6,767 of 6,767; shift simulation passes; the 70 spare flops stay outside the chains |
+| SLVT share of cells | <= 25% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% |
+| Starting utilization | 54% | 54.0% of the L-shaped core, outline frozen at 197.64 x 131.76 um | 54.1% (patched netlist), same outline | 54.4% (synthesis with the area goal), same outline | 54.4% (the 1.2 netlist), same outline | 54.4% (the 1.2 netlist), same outline | 54.4% (the 1.5 netlist), same outline |
+| Static IR drop per rail, fed at the M9 supply pins | <= 3% | VDD 0.89%, VSS 0.90% | VDD 0.89%, VSS 0.90% | VDD 0.97%, VSS 0.98% (SRAM power scaled to 1.1 GHz) | VDD 0.97%, VSS 0.98% | VDD 0.97%, VSS 0.98% | VDD 0.79%, VSS 0.79% |
+| DRC, LVS, routing | clean | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's; every changed-wire window drawn | pass, no marker beyond a stock block's; seeded draws in `runs/power-drc.rst` |
+| Size | about 50,000 cells (estimate) | 44,178 placed (38,913 synthesized) at QUAD_TERMS = 4, the nearest of 2 to 4 | 44,334 placed | 45,084 placed (39,967 synthesized) | 45,924 placed: 45,084 of 1.2 and 840 spare cells | 45,924 placed, the cells of 1.3; 9 spares in use | 46,176 placed: 45,336 and 840 spare cells (39,898 synthesized) |
 
 The 1.1 ECO's own targets, goals in `signoff/rxeq_framing.toml`:
 
@@ -107,7 +119,21 @@ The 1.4 change's own targets, goals in `signoff/rxeq_1100_stop.toml`:
 | Changed endpoints (48) | slack >= 0 | setup +97.5 ps at SS, hold +37.5 ps at FF (flow timer) |
 | DRC windows with changed wires | each drawn once | 17 of 17 in five draws |
 
-Power on the bench's workload is 38.95 mW (1.0), 39.02 mW (1.1), 42.18 mW (1.2 at 1.1 GHz, no SLVT cell) 42.23 mW (1.3) and 42.23 mW (1.4). The power
+The 1.5 power recovery's own targets, goals in `signoff/rxeq_1100_power.toml` and the review's rows V1 to V4:
+
+| Target | Limit | Measured |
+|---|---|---|
+| Power on the bench's workload at 909 ps (estimate) | <= 38.0 mW | 34.87 mW (sign-off power check; 42.23 mW in 1.4) |
+| Function | that of 1.4 in every cycle | lockstep comparison: 0 mismatches on the bench's 12 runs and 2 random seeds of 4 million cycles; fails on a late enable (`runs/power-lockstep.rst`) |
+| Ports, pins, pin order, outline against 1.0 | unchanged | frozen check passes |
+| Every SRAM gate enable at its own gate's arrival | slack >= 0 | setup +102.4 ps, hold +223.2 ps at worst (trunk report) |
+| Thin margins of 1.4 (V1) | not spent | setup +23.1 ps (+18.1), skew 71.0 ps (74.4), worst regional enable +87.0 ps (+74.7); FF hold +8.8 ps against +8.9 ps, on a clk_reg port input that the gates do not reach |
+| Ungated tree, enable launchers and port registers (V3) | no later than in 1.4 | missed: 1 to 11 ps later (`runs/power-tree.rst`); open, see State |
+| Local gate enables (V2), histogram region enable (V4) | load OR reset term; 1.4 enable | no local gate added; the histogram region keeps its 1.4 enable |
+| Spare groups of 1.3 | same grid and kinds | 35 groups, 840 cells, centres at most 2.5 um from their points (stage limit 3 um for 1.5, 2 um before) |
+| DRC windows seen drawn | recorded | 154 of 280 in eleven draws, every draw passing (`runs/power-drc.rst`) |
+
+Power on the bench's workload is 38.95 mW (1.0), 39.02 mW (1.1), 42.18 mW (1.2 at 1.1 GHz, no SLVT cell) 42.23 mW (1.3), 42.23 mW (1.4) and 34.87 mW (1.5, with the SRAM gates; goal at most 38.0 mW). The power
 report gives the macros 30.00 mW of 1.0's figure: the specification's SRAM power, which adds up to 21 mW (four 256-word
 SRAMs at 4 mW, the kernel store at 3 mW, two gradient banks at 1 mW), on top of the 9.0 mW that the SRAMs' Liberty views
 give them, so the SRAMs are counted twice over in it (23.1 and 9.5 mW of 1.2's 32.57 mW). Power and IR drop are estimates,
@@ -127,7 +153,8 @@ The corrected size estimate of the block is about 45,000 placed cells at QUAD_TE
 | `flow/` | floorplan, pins, regions, macros, power grid, gates, scan, clock trunk, routing and view scripts for the OpenROAD flow |
 | `eco/` | release 1.1: the patches (`eco/framing/`), the ECO script on the 1.0 layout, its make include, picture and reports; release 1.4: the patches (`eco/stop/`), the cut finder and metal-only stage on the 1.3 layout, margins, picture and make include |
 | `grade/` | release 1.2: the grade's constraint patch, its design setting, its make include, and the class, margin and DRC-window reports |
-| `signoff/` | sign-off configurations (`rxeq.toml` for 1.0, `rxeq_framing.toml` for 1.1, `rxeq_1100.toml` for 1.2, `rxeq_1100_spares.toml` for 1.3, `rxeq_1100_stop.toml` for 1.4), locked limits, the project's own checks |
+| `power/` | release 1.5: the RTL and flow patches, the make includes, the lockstep comparison (`power/lockstep/`), the power breakdown, arrival and stage power scripts |
+| `signoff/` | sign-off configurations (`rxeq.toml` for 1.0, `rxeq_framing.toml` for 1.1, `rxeq_1100.toml` for 1.2, `rxeq_1100_spares.toml` for 1.3, `rxeq_1100_stop.toml` for 1.4, `rxeq_1100_power.toml` for 1.5), locked limits, the project's own checks |
 | `tools/` | the tool layer: synthesis script, tool names, wrappers and tool notes (`tools/README.rst`) |
 | `runs/` | run table, run records, `signoff.csv` |
 
@@ -172,24 +199,48 @@ Verilator, KLayout and the ASAP7 kit, and the synthesis, place-and-route, simula
   named, the spare report and the bad cases (`make stop-checks`), and the views with their checks (`make stop-views`). It
   took 28 minutes on this machine (stop-signoff run). `make stop-record` renews the 1.4 record.
 
-The test command is `make ci` (run by `.ci/run`, about 15 minutes on this machine): the model's tests, `signoff run --only
+- `make power-handoff`: release 1.5 from an empty build folder: the 1.0 layout (for the frozen table) beside the 1.5
+  flow in its copy (synthesis to the spare stage, `make power-layout`), the sign-off under the release bars on
+  `signoff/rxeq_1100_power.toml`, the margins and arrivals (`make power-margins`), the power breakdown by kind, SRAM,
+  gate and unit (`make power-breakdown`), every own check with the spare report and its bad cases (`make power-checks`),
+  and the views with their checks (`make power-views`). It took 35 minutes on this machine (power-signoff run). `make
+  power-record` renews the 1.5 record; `make power-lockstep` and `make power-lockstep-bad` run the lockstep comparison
+  and its fail-once case; `make stop-arrivals`, `make power-tap-arrivals` and `make stop-tap-arrivals` give the arrivals
+  of V3; `make stage-power STAGE_DEF=...` gives the flow's power estimate of a stage's layout on the workload
+  (`runs/power-tree.rst`). Any target of the 1.5 flow runs as `make power-TARGET` (for example `make power-cts`).
+
+The test command is `make ci` (run by `.ci/run`; 34 minutes on this machine for its 13 steps at 2f1ae8e, 25 of them in
+the steps of 1.0 to 1.4, which the 1.4 release measured at 15 minutes, and 9 in the step of 1.5): the model's tests, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its stage checks, equivalence of that netlist with
 the RTL, `signoff run --early`, the floorplan check and its bad case, the own checks, and for release 1.1 the patched
 model's tests and `signoff run --only lock,design,bench` on the patched copy, and for release 1.2 the grade's flow through
 global placement with its stage checks, the equivalence of that netlist with the grade's RTL, `signoff run --early` and
 `signoff run --only lock,design` on `signoff/rxeq_1100.toml`, and for release 1.3 `signoff run --only lock,design` on
 `signoff/rxeq_1100_spares.toml`, and for release 1.4 the patched model's tests, `signoff run --only lock,design,bench` on
-the 1.4 copy and `signoff run --only lock,design` on `signoff/rxeq_1100_stop.toml`.
+the 1.4 copy and `signoff run --only lock,design` on `signoff/rxeq_1100_stop.toml`, and for release 1.5 its
+flow through global placement, the equivalence of that netlist with the 1.5 RTL, `signoff run --early` on it,
+`signoff run --only lock,design,bench` on `signoff/rxeq_1100_power.toml` and the short lockstep comparison.
 
 ## State
 
 Figures in this README come from the runs it names: 1.0 from signoff-closure (commit 1006f6c), 1.1 from eco-framing (commits
 4298c17 and 353c961), 1.2 from grade-signoff (commits 0781553 and a283578), 1.3 from spares-stage and spares-signoff
 (commits 627d03c and c7cdc69), 1.4 from stop-change, stop-signoff and stop-drc (the layout of a77eea3 and the release run at
-29657f8). `doc/release.rst` describes the five releases. RTL was frozen at commit 5723790 and
+29657f8), 1.5 from power-breakdown, power-tree, power-record, power-signoff, power-lockstep and power-drc (the layout of
+434dc30 and the release run at 1597e47). `doc/release.rst` describes the six releases. RTL was frozen at commit 5723790 and
 changed once after that, at 2086ec0, for the hand-off review's full-scan finding (`doc/design_review.rst`, H1). Release 1.1
-changes RTL only through the patch `eco/framing/rtl.patch`, releases 1.2 and 1.3 not at all, and release 1.4 only through
-`eco/stop/rtl.patch`, for the plan's release 1.4 section and the design review's rows U1 to U3.
+changes RTL only through the patch `eco/framing/rtl.patch`, releases 1.2 and 1.3 not at all, release 1.4 only through
+`eco/stop/rtl.patch`, for the plan's release 1.4 section and the design review's rows U1 to U3, and release 1.5 only
+through `power/rtl.patch`, for the plan's release 1.5 section (the SRAM gates) and the review's rows V1 to V4.
+
+Since 1.4, the Makefile includes `power/power.mk` and CI runs the 1.5 step; no file of 1.0 to 1.4 changed. In a clean
+clone at 1597e47, `make grade-stop-final`, `make final` and `make framing-final` rebuilt 1.0 to 1.4, and `signoff run`
+gave 1.4's, 1.3's, 1.2's and 1.1's SIGNOFF PASS under the release bars (30 checks each, record passing) and 1.0's SIGNOFF
+PASS (29 checks, record passing), with every own check of each passing (`make grade-stop-record-data`, `make
+stop-checks`, `make stop-views`, `make spares-checks`, `make grade-checks`, `make framing-checks`, and 1.0's trunk report,
+floorplan check and own checks with their bad cases). The DEF files and netlists of 1.0, 1.1, 1.2, 1.3 and 1.4 are byte-identical to those that a clean clone at e5a74aa, the
+1.4 release commit, built on the same machine, and their GDS files differ only in the time stamps of the library and
+cell records (compared with those records zeroed). The hashes are in `runs/power-signoff.rst`.
 
 Since 1.2, the own check scripts take an optional spare-cell pattern, empty for 1.0 to 1.2, whose check output on the 1.2
 layout is unchanged by it, and the 1.1 bench and model patches judge both resets and CTRL writes at the specification's
@@ -211,14 +262,16 @@ to those of the earlier builds and releases, the 1.2 DEF to the build that 1.3 s
 sign-off reads it back to that of the 1.3 record run. The own checks of 1.0 to 1.2 were not run again, since none of their
 scripts changed.
 
-Closed: specification and reference model, full-size RTL, testbench (ten runs for 1.0 and twelve for 1.1 to 1.4; coverage
+Closed: specification and reference model, full-size RTL, testbench (ten runs for 1.0 and twelve for 1.1 to 1.5; coverage
 99.6% of lines and 99.3% of branches on 1.1; 29 of 30 and 20 of 20 mutants caught, and 27 of 30 and 19 of 20 in the seed 2
 draw), full scan, floorplan with the frozen outline, power grid, trunk, routing, ECO stage, GDS, hand-off views, integration
 notes, the whole sign-off of 1.0 in func and shift mode, the misframed-block report as an ECO with its [frozen] table and
 goals, the 1100 MHz grade on its own layout with its [frozen] table against 1.0, the spare cells of 1.3 in the 1.2 layout
 with their [frozen] table against 1.2 and a metal-only trial on them, the stop at the block boundary of 1.4 as a metal-only
 change on 1.3 with its [frozen] table (base layers) and goals, its bench (U1 to U3) and DRC over every window with a changed
-wire, and every target in the tables above.
+wire, the power recovery of 1.5 (34.87 mW against a goal of 38.0 mW) on a new layout with its [frozen] table against 1.0,
+the SRAM gates with their enables timed at each gate, the spare groups placed again, the lockstep comparison with 1.4 and
+its fail-once run, review rows V1, V2 and V4, and every target in the tables above but the V3 row.
 `signoff/pending` has no row: nothing is pending.
 
 Open, and written down where they stand:
@@ -229,7 +282,29 @@ Open, and written down where they stand:
   at `scan_in[0]` (+2.6 ps at FF in 1.0, +2.7 ps in 1.1; `runs/signoff-closure.rst` gives their causes). In 1.2 the same
   two stand at 74.3 ps and +9.4 ps, and setup at 1.1 GHz keeps +17.3 ps on the east equalizer's stored sum; in 1.3 at
   74.4 ps, +8.5 ps and +18.1 ps (`runs/spares-signoff.rst` gives the causes of the changes); in 1.4 at 74.4 ps, +8.9 ps
-  and +18.1 ps (the hold path is unchanged and the 0.4 ps was not traced, `runs/stop-signoff.rst`).
+  and +18.1 ps (the hold path is unchanged and the 0.4 ps was not traced, `runs/stop-signoff.rst`); in 1.5 at
+  71.0 ps, +8.8 ps (on `reg_addr[11]`, a clk_reg port input that the SRAM gates do not reach, 0.1 ps under 1.4's) and
+  +23.1 ps (`runs/power-signoff.rst`).
+- Release 1.5, V3 of the design review: the ungated flops, the enable launchers and the port registers arrive 1 to 11
+  ps later than in 1.4 (SS, extracted; latest and mean 250.9 and 242.0 ps for the launchers against 244.7 and 234.3),
+  because the balancing step left two taps 15 to 19 ps later than in 1.4 on the new placement. The margins that V3
+  protects came out wider (worst regional enable +87.0 ps against +74.7 ps; `dec_*` and `smp_*` budgets +107.5 and
+  +280.9 ps against +97.4 and +263.1 ps by the flow's timer). Run D, whose balancing keeps every tap below its target,
+  met V3 for three of the four groups but missed the `dec_*` registers by 1.7 ps and spent 3.0 ps of setup and 2.8 ps of
+  FF hold, so it was not taken (`runs/power-tree.rst`). What limits it: the balancing aims every tap at the latest tap's
+  mean, not at a given arrival.
+- Release 1.5: the sign-off's mutant draw set aside both mutants on the SRAM gates' test enable (`scan_en` stuck at 0 at
+  the SE pin), as scan-mode-only logic, so no test judges that pin; the SRAMs are in no scan chain. A gate enable set
+  more often than needed changes only the power, which the bench and the lockstep comparison cannot see; the power
+  check and the SRAM clock shares do. The lockstep comparison's other limits are listed in `runs/power-lockstep.rst`.
+- CI: `.ci/run` on a clean clone of 2f1ae8e (bare PATH, empty HOME, the machine otherwise idle) passed its 13 steps in 34
+  minutes, above the 20 minutes or so that release 1.5 asks. The steps of 1.0 to 1.4 took 25 of them in that run (15
+  minutes when 1.4 was released) and the 1.5 step 9 (its flow through global placement, equivalence, the early sign-off
+  on the placed layout, the lock, design and bench checks, and the short lockstep comparison). The steps run one after
+  another; running them side by side or taking the 1.5 early check on the synthesized netlist alone was not tried.
+- Release 1.5's spare stage allows a group centre 3 um from its grid point (2 um for 1.3): the group beside the notch's
+  inner corner, among the regional gates and the root's buffers, moved 2.5 um on the 1.5 layout. The 1.5 power figures,
+  like the earlier ones, rest on the SRAMs' typical views and the specification's fixed SRAM power, and are estimates.
 - Release 1.2 closed with the flow's own sizing (LVT share 35.4% against 23.3%). The plan's placement, wire, SLVT and
   restructuring levers were not needed and not tried.
 - One mutant survivor stays in the default draw, for behaviour the specification does not define, and four in the seed 2
@@ -257,6 +332,7 @@ Open, and written down where they stand:
 the 42 windows that hold spare cells; the draws favour the middle of the L, and two windows beside the SRAMs (half of
 `spare_g27` and all of `spare_g02`) were not seen drawn in the 18 draws after the last new one, nor among the windows of 15
 more seeds screened during 1.4 (`runs/spares-signoff.rst`).
-For 1.4, five draws covered all 17 windows that hold a changed wire (`runs/stop-drc.rst`). Also not checked: capture mode and test coverage, the RTL compare points that rest on random
+For 1.4, five draws covered all 17 windows that hold a changed wire (`runs/stop-drc.rst`). For 1.5, a new layout on every layer, eleven draws covered 154 of the 280 windows,
+and 56 outside the notch were not seen drawn (`runs/power-drc.rst`). Also not checked: capture mode and test coverage, the RTL compare points that rest on random
   simulation (316 in the closure run and in the 1.1 record run, 118 in the repeat at d070651, 120 in the 1.2 runs: the count
   varies between runs), the point-fed IR case since the bank grid, and any top-level use of the views.
