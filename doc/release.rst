@@ -362,9 +362,11 @@ What is released
 ==========================  ============================================================================================
 Item                        Where it comes from
 ==========================  ============================================================================================
-Release commit              the commit that adds this section; its sources of 1.5 (``power/*.patch``, the flow scripts
-                            and constraints) are those of ``434dc30``, from which the record run's layout was built,
-                            and of ``1597e47``, the release run's clone
+Release commit              8880dd8 (full name 8880dd875b9039a309501b2a6cbdc5a4ec5373e7), also tagged ``v1.5`` where the
+                            tag is kept; its sources of 1.5 (``power/*.patch``, the flow scripts and constraints) are
+                            those of ``434dc30``, from which the record run's layout was built, and of ``1597e47``, the
+                            release run's clone; it differs from ``1597e47`` in documents, run records and the tap
+                            arrival report only
 Change                      ``power/rtl.patch`` (a clock gate, ICGx5 in LVT, in each SRAM wrapper, and ``scan_en`` to
                             the units that hold the wrappers) and ``power/flow.patch`` (each gate hung on the net of
                             its tap's tree that brings its SRAM nearest the tap's register mean, and the gates'
