@@ -191,6 +191,10 @@ include eco/stop.mk
 # The copies of the sources that releases 1.2 to 1.4 make hold no power folder, so their Makefiles skip it.
 include $(wildcard power/power.mk)
 
+# RELEASE 1.6
+# The copies of the sources that releases 1.2 to 1.5 make hold no area folder, so their Makefiles skip it.
+include $(wildcard area/area.mk)
+
 # SIGN-OFF
 # Every stage is rebuilt from an empty build folder, then the sign-off command and the project's own checks run on the
 # routed layout. Every step runs even after a failure, and the last line counts them.
