@@ -137,19 +137,15 @@ model-test:
 	OMP_NUM_THREADS=1 python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
 # CONTINUOUS INTEGRATION
-# Every step runs even after a failure, and the last line counts them.
+# The steps run in groups that .ci/steps.py names, each group in order in a copy of the sources of its own under
+# build/ci, and the groups side by side (CI_JOBS at a time, one for every three cores by default). Every step runs even
+# after a failure, and the last lines give each step's result and time and count them.
 CI_STEPS := model-test ci-bench gpl equiv ci-early ci-check-floorplan check-floorplan-bad ci-own ci-framing ci-grade ci-spares ci-stop \
-  ci-power
+  ci-power ci-area
 
 .PHONY: ci ci-bench ci-early ci-check-floorplan
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@python3 .ci/steps.py $(CI_STEPS)
 
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci-bench
