@@ -12,11 +12,11 @@ from pathlib import Path
 # its log into the build folder that gpl makes. Groups start longest first. The minutes are those of the last serial
 # run, and those of ci-area are estimated from ci-power and the 1.6 placement.
 GROUPS = {
-    "area": ["ci-area"],  # 9.5 min
+    "area": ["ci-area"],  # about 9 min
     "layout": ["gpl", "equiv", "ci-early", "ci-check-floorplan", "check-floorplan-bad", "ci-own", "ci-stop"],  # 9.2 min
     "power": ["ci-power"],  # 9.0 min
     "bench": ["model-test", "ci-bench", "ci-framing"],  # 8.3 min
-    "grade": ["ci-grade", "ci-spares"],  # 7.5 min
+    "grade": ["ci-grade", "ci-spares", "ci-area-bench"],  # 7.5 min and 3.5 for the 1.6 bench
 }
 
 # A group keeps two to three cores busy on average, so one group is started for every three cores. Synthesis, placement

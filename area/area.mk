@@ -173,14 +173,17 @@ area-handoff:
 
 # CONTINUOUS INTEGRATION
 # The 1.6 outline, its flow through global placement with the stage checks and the floorplan check, the equivalence of
-# that netlist with the RTL, the early sign-off on the placed layout, and the lock, design and bench checks of the 1.6
-# configuration.
+# that netlist with the RTL and the early sign-off on the placed layout; apart from them, so that CI can run it beside
+# them, the lock, design and bench checks of the 1.6 configuration.
+.PHONY: ci-area-bench
 ci-area: $(AREA)/design.json
 	@$(MAKE) --no-print-directory area-outline
 	@$(AREA_MAKE) gpl
 	@$(AREA_MAKE) check-floorplan PLACED=build/$(TOP)/gpl.def
 	@$(AREA_MAKE) equiv
 	signoff run signoff/$(TOP)_1100_area.toml --early $(AREA_BUILD)/gpl.def --out build/signoff-ci-area-early
+
+ci-area-bench: $(AREA)/design.json
 	signoff run signoff/$(TOP)_1100_area.toml --only lock,design,bench -j 4 --out build/signoff-ci-area
 
 include area/sram_gate.mk
