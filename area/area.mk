@@ -36,12 +36,13 @@ area-%: $(AREA)/design.json
 	@$(AREA_MAKE) $*
 
 # OUTLINE
-# The outline derived from the 1.5 synthesized netlist, compared with the one that the 1.6 flow sets.
+# The outline derived from the 1.5 netlist, compared with the one that the 1.6 flow sets. The copy of 1.6 synthesizes
+# the 1.5 sources with the 1.5 script, so its netlist is that of 1.5, byte for byte.
 .PHONY: area-outline
 area-outline: $(AREA)/design.json
-	@$(POWER_MAKE) synth
+	@$(AREA_MAKE) synth
 	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACROS)" FLOW_CONFIG=$(AREA_SRC)/flow/config.mk \
-	  LIMITS=signoff/$(TOP)_1100_area.limits.toml SYNTH_NETLIST=$(POWER_BUILD)/synth/$(TOP).v \
+	  LIMITS=signoff/$(TOP)_1100_area.limits.toml SYNTH_NETLIST=$(AREA_BUILD)/synth/$(TOP).v \
 	  openroad -no_init -exit area/outline.tcl > $(AREA)/outline.log 2>&1; \
 	  status=$$?; grep -h "^Outline\|^FAIL" $(AREA)/outline.log; \
 	  if [ $$status -ne 0 ] || ! grep -q "^Outline: the flow configuration holds" $(AREA)/outline.log; then \

@@ -448,3 +448,58 @@ were not taken; their runs are in place for a later revision.
        comparison runs the bench's ``hist`` run and, in each random seed, histograms across six kernel swaps, and
        compares both histogram banks at the end. The breakdown record gives the histogram banks' clock shares (19.9% and
        8.2% of the workload)
+
+Release 1.6 review
+------------------
+
+The plan's release 1.6 section (area recovery, the power grade in a smaller L) was read against the requirements, the
+1.5 sign-off record and the project's floorplan check and spare stage. The plan was changed for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The plan kept every target of the grade but left starting utilization out of 1.6's list. The 1.5 netlist in an L
+       of about 16,300 um2 starts at 65%, so the floorplan check, which holds 54%, fails the 1.6 layout on every landing,
+       or is loosened without a stated target.
+     - high
+     - Starting utilization is the one target that 1.6 sets anew: at least 65% of the L, measured as the utilization
+       script and the floorplan check measure it, and held by the floorplan check on the 1.6 layout. 1.0 to 1.5 keep 54%.
+     - The 1.6 floorplan check (65.14% at the start) on the placed design in CI (``ci-area``) and on the routed layout
+       (``area-checks``), and its bad copy (``make area-check-floorplan-order-bad``)
+   * - W2
+     - The first draft scaled the whole L, so the notch shrank from 98.82 x 65.88 to 90.3 x 60.2 um. The notch is the
+       slot of the lane's ADC back end and clock generator, which do not change, and a chip top that keeps those blocks
+       cannot place the slice.
+     - high
+     - The notch keeps 98.82 x 65.88 um. The west leg's width and the south leg's height are narrowed until the 1.5
+       netlist starts at 65% of the L, and the die goal is 22,900 um2.
+     - The 1.6 floorplan check (notch size and corner), whose bad copy carries the first draft's notch and fails on it;
+       the sign-off's die area goal; the footprint in the integration notes
+   * - W3
+     - With the inner corner on the grid and an exact proportion, an outline rounded up to stay at or below 65% overshoots
+       the die goal.
+     - low
+     - The leg sizes are rounded down to whole sites and rows, so that utilization stays at or above 65% and the die
+       within its goal, and the record gives the outline and the starting utilization.
+     - ``make area-outline`` (``area/outline.tcl``), which derives the outline from the 1.5 netlist and compares it with
+       the flow settings: at 65% the west leg would take 1,531 sites and a die of 22,933.6 um2, so the goal binds at
+       1,526 sites (22,899.5 um2, 65.14%); the sign-off's die area goal
+   * - W4
+     - A group count set from the first draft (about 30) is more than a grid of the same pitch can hold in the smaller
+       rows, and a goal set from it would hide missing groups.
+     - low
+     - The spare stage derives the group count from the grid points on the new rows, and the spare report and its checks
+       take that count.
+     - The spare stage and report on the 1.6 layout (29 groups from the grid, against 35 in 1.3) and the report's bad
+       case without one group (``area-checks``)
+
+A further point is kept as a note, not a fault: the latest clk_core sink of 1.5 is a gradient bank's clock pin in the
+corner region, not a far corner, so the shorter trunk is not expected to give skew room by itself. The 1.6 trunk runs
+confirm it (``runs/area-layout.rst``).

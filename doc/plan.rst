@@ -503,3 +503,63 @@ clocks and every SRAM's contents at the end. The random runs carry register traf
 alone, a configuration field written before a core reset and then only CTRL written, and histograms across kernel swaps.
 ``make power-lockstep-bad`` must fail on a copy whose kernel-store gate takes its enable one cycle late. The sign-off's
 equivalence and RTL checks compare the 1.5 layout with its own synthesis and RTL.
+
+Release 1.6: area recovery in a smaller L
+-----------------------------------------
+
+A 1.5 slice takes 26,041 um2 of die and starts at 54.4% of its L-shaped core, with the rows outside the macros about
+half full. Release 1.6 puts the 1.5 design (its RTL, the 1100 MHz grade and the power goal of 38.0 mW) into a smaller L,
+so that the chip top can pack the slices of a lane tighter. The notch keeps its 98.82 x 65.88 um, since it holds the
+lane's ADC back end and clock generator, and the two legs are narrowed until the 1.5 netlist starts at 65% or more of
+the L. It is a new layout on every layer in a new slot. Ports and the edge and order of every pin stay those of 1.0.
+
+Outline
+~~~~~~~
+
+Utilization counts as before: the synthesized netlist's cells and macros (10,246.7 um2 for 1.5) over the L-shaped core,
+which is the die less the notch, inset by four rows (1.08 um). With a west leg of width w and a south leg of height h,
+the core is (w + 98.82 - 2.16)(h + 65.88 - 2.16) - 98.82 x 65.88 um2. ``area/outline.tcl`` derives the two legs from the
+1.5 netlist and compares them with the flow settings:
+
+- The histogram banks (42 um) stand flush with the south edge at 1.104 um, on the SRAM pin pitch, and their keep-out
+  ends at 44.184 um. The east leg keeps at least 15 um of rows above them, so h is the fewest whole rows that give that:
+  224 rows (60.48 um), which leave 15.12 um.
+- At exactly 65%, w would be 82.683 um (1,531 sites), but that die of 181.494 x 126.36 um is 22,933.6 um2, over the die
+  goal of 22,900 um2. The goal binds, and w is the widest whole number of sites within it: 1,526 sites (82.404 um).
+
+===================  ====================================================
+Die                  181.224 x 126.36 um (22,899.5 um2, 26,040.8 in 1.5)
+Notch inner corner   (82.404, 60.48) um; notch 98.82 x 65.88 um
+L                    16,389.2 um2 (19,530.6 in 1.5)
+L-shaped core        15,729.5 um2 (18,823.9 in 1.5)
+Start utilization    65.14% (54.4% in 1.5)
+===================  ====================================================
+
+The floorplan check of 1.6 holds the start utilization at 65% or more, the notch at 98.82 x 65.88 um in the northeast
+corner, and the order of the pins on each edge; releases 1.0 to 1.5 keep their check at 54%.
+
+Floorplan
+~~~~~~~~~
+
+The scripts of 1.5 lay the same plan in the new outline. They take the notch's inner corner from its placement blockage
+rather than from the middle of the die, which was the same point until 1.6:
+
+- Snapshot banks flush with the north edge, histogram banks flush with the south edge at the east end, the kernel store
+  flush with the south edge at the west end. The corner region under the north leg is now 59.4 um of rows high, too low
+  to stack the gradient banks above the kernel store (64.2 um), so they stand flush with the south edge across the
+  adaptation engine from it, the macro script's other placement.
+- Sample pins on the notch's west-facing edge, the register port, resets and scan on the west edge, decisions on the
+  south edge centred below the notch's inner corner, clk_core just east of that corner, each edge in the order of 1.0.
+  The sample pins keep to the die's upper half. A pin on an inner edge of the L is counted with the nearest side of the
+  die's box, which for every sample pin of 1.0 was the north side, and the notch's corner now lies 2.7 um below the
+  die's middle.
+- Placement regions come from the new areas as before: each unit's registers fill their region to half, and a band
+  across a narrower leg is taller. The inner corner holds the root, the regional gates, the resolver and the sample
+  transport to the east leg. We measure its density against the legs' on the placed layout (``area/density.py``) and
+  judge it on the congestion map at global route. A density cap of its own is added only if either shows a cause.
+- The power grid keeps its layers and strap pitch and stops at the notch's edges. The trunk runs along the notch's two
+  edges from the same corner, and the SRAM gates are hung from the tree as in 1.5.
+
+The levers come in the plan's order: the outline alone with the 1.5 netlist and flow, then density and regions where the
+congestion map or the worst paths show a cause, then netlist area that the paths show to be unneeded. The function, the
+quadratic terms, the SRAMs, the notch, the period, the bench, the workload and the power goal are not levers.
