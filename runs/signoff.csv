@@ -31,6 +31,22 @@ rxeq_1100,setup_slack_ns,0.017323
 rxeq_1100,synth_cells,39967
 rxeq_1100,timed_endpoints,28434
 rxeq_1100,wire_length_um,370668
+rxeq_1100_area,bench_cycles,16583
+rxeq_1100_area,bench_decisions_per_kcycle,968
+rxeq_1100_area,bench_latency_cycles,10
+rxeq_1100_area,cell_area_um2,6894.98
+rxeq_1100_area,core_area_um2,22239.7
+rxeq_1100_area,die_area_um2,22899.5
+rxeq_1100_area,excepted_endpoints,332
+rxeq_1100_area,exceptions,26
+rxeq_1100_area,hold_slack_ns,0.008844
+rxeq_1100_area,max_delays_ns,1.909
+rxeq_1100_area,period_ns,0.909
+rxeq_1100_area,power_mw,35.1981
+rxeq_1100_area,setup_slack_ns,0.034112
+rxeq_1100_area,synth_cells,39898
+rxeq_1100_area,timed_endpoints,28448
+rxeq_1100_area,wire_length_um,393789
 rxeq_1100_power,bench_cycles,16583
 rxeq_1100_power,bench_decisions_per_kcycle,968
 rxeq_1100_power,bench_latency_cycles,10
