@@ -376,3 +376,64 @@ clk_core port registers 4.3 ps later at SS (3.0 ps at TT, 2.1 ps at FF). The top
 ``make power-views`` writes from the 1.5 layout with the scripts of 1.0, timing models included, and balances to their
 latencies. The power grid, its straps and the supply pins are those of the grade, and the lower current only eases the
 top's grid.
+
+Release 1.6
+-----------
+
+Release 1.6 is the 1.5 design in a smaller L: a new layout on every layer of the 1.5 netlist, in a die of 181.224 x
+126.360 um (22,899.5 um2) against 197.64 x 131.76 um (26,041 um2) for 1.0 to 1.5. The notch keeps its 98.82 x 65.88 um
+at the northeast corner, so the lane's ADC back end and clock generator stand beside the slice as before; its inner
+corner moves from (98.82, 65.88) to (82.404, 60.48) in the block's coordinates. Ports, their directions, edges and
+order are those of 1.0, which the sign-off's frozen check holds against the 1.0 layout rebuilt in the same run. Every
+register, port and cycle behaves as in 1.5, and firmware needs no change.
+
+The chip top places 1.6 in a slot of its own. Pin positions (area-signoff run, from the 1.6 layout's DEF; layers as in
+1.0):
+
+=================================  ======  ==========================================  ==========================================
+Ports                              Layer   1.6 (um)                                    1.0 to 1.5 (um)
+=================================  ======  ==========================================  ==========================================
+``smp_start``, ``smp_valid``,      M4      notch's west-facing edge, x 81.828 to       x 98.244 to 98.724, y 67.584 to 130.056
+``smp_data[47:0]``                         82.308, y 63.792 to 124.680
+``clk_core``                       M5      notch's south-facing edge at its inner      x 98.976 to 99.000, y 65.304 to 65.784
+                                           corner, x 82.560 to 82.584, y 59.904 to
+                                           60.384
+``dec_start``, ``dec_valid``,      M5      south edge, x 73.920 to 90.888              x 90.336 to 107.304
+``dec_data[15:0]``
+``reg_rdata``, ``reg_ack``,        M4      west edge, y 1.392 to 48.480                y 1.392 to 52.920
+``reg_wdata``, ``reg_addr``,
+``reg_write``, ``reg_req``,
+``clk_reg``, ``rst_reg_n``
+``rst_core_n``, ``scan_en``,       M4      west edge, y 49.104 to 59.112               y 53.520 to 64.488
+``scan_in[7:0]``, ``scan_out[7:0]``
+=================================  ======  ==========================================  ==========================================
+
+Each group keeps its edge and its order along the edge; the pitches are those of 1.0, and every sample pin stays in the
+die's upper half, as in 1.0. The supply pins are M9 straps of 1.6 um at the grid's pitch of 21.6 um: VDD with left edges
+at x 8.28, 29.88, 51.48 and 73.08 over the full height (y 1.071 to 125.289) and at 94.68, 116.28, 137.88 and 159.48 in
+the east leg only (y 1.071 to 59.48); VSS at 5.68, 27.28, 48.88 and 70.48 over the full height and at 92.08, 113.68,
+135.28, 156.88 and 178.48 in the east leg only.
+
+What changes for the top, against 1.5 (area-record run, the same figures as the area-signoff run):
+
+=========================================  ====================  ====================  ===============================
+Figure                                     1.5                   1.6                   Source
+=========================================  ====================  ====================  ===============================
+Die, footprint                             26,041 um2            22,899.5 um2          sign-off figures
+Power of a slice on the workload           34.87 mW              35.20 mW              sign-off power (estimates)
+Power of the chip's 64 slices              2.23 W                2.25 W                64 times the above
+Mean clk_core port register arrival, SS    214.6 ps              227.8 ps              sign-off clock check
+Same at TT and FF                          154.7 ps, 121.3 ps    164.3 ps, 128.9 ps    sign-off clock check
+Mean clk_reg port register arrival, SS     60.6 ps               64.1 ps               sign-off clock check
+Decision output setup, SS                  +159.4 ps             +156.6 ps             sign-off slack check
+Static IR drop at that power (VDD, VSS)    0.79%, 0.79%          0.94%, 0.58%          sign-off IR check
+=========================================  ====================  ====================  ===============================
+
+Port budgets count from the mean clock arrival at the port registers, so a top balanced to 1.5's arrival sees 1.6's
+clk_core port registers 13.2 ps later at SS (9.6 ps at TT, 7.6 ps at FF) and must balance to 1.6's own latencies. The
+top takes the abstract (the new L and pins), the SS, TT and FF timing models, SPEF, netlist and SDC that ``make
+area-views`` writes from the 1.6 layout with the scripts of 1.0; the abstract's obstruction covers the L only, so the
+notch is free on every layer as before. The models of 1.5 and 1.6 differ in every arc, and a top that holds both must
+read the views of the one it places. The VDD drop, 0.94% of 3%, peaks at histogram bank 1 by the east edge, 12 um
+east of the last VDD strap (x 159.48); the sign-off's IR check feeds every strap as an ideal supply, as for 1.0 to 1.5,
+so the top's grid must reach the short east-leg straps as well as the full-height ones.
