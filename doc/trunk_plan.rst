@@ -112,3 +112,78 @@ At 909 ps the enable window shrinks by 91 ps. The worst enable (adaptation gate)
 of 657 ps less the gate's setup. Skew is 74.3 ps, 1.7 ps less than in 1.0, and its latest sink is again gradient bank 0's
 clock pin (253.7 ps). The mean arrival over all sinks is 232.7 ps late and 188.9 ps early (231.0 and 187.5 ps in 1.0), and
 6,331 of 6,683 clk_core flops (94.7%) sit behind a regional gate.
+
+Release 1.6
+-----------
+
+Release 1.6 builds the 1.5 tree (the trunk, balance and SRAM gate scripts of 1.5) in the smaller L. ``clk_core`` still
+enters at the notch's inner corner, now at (82.404, 60.48) um, and the flow takes that corner from the notch's placement
+blockage rather than from the die's middle, so the regional gates, the root net and the trunks along the notch's
+west-facing and south-facing edges start from the same corner as before. The notch keeps its size, so the die's east
+and north edges lie as far from the corner as in 1.0 to 1.5, and its west and south edges 16.4 and 5.4 um nearer. The
+1.6 placement gives 14 taps against 12 in 1.5: the adaptation region's sinks in the east leg (65) and the north
+region's in the corner (46) now each pass the 32-sink floor and get a tap of their own:
+
+==========  =======  ======  ====================
+Region      Group    Sinks   Tap centroid (um)
+==========  =======  ======  ====================
+adapt       corner   1,060   (59.8, 36.5)
+adapt       north    171     (38.3, 72.7)
+adapt       east     65      (84.6, 33.7)
+capture     north    154     (24.4, 96.5)
+east        east     1,191   (108.5, 26.0)
+east        corner   147     (77.6, 34.1)
+hist        east     269     (159.0, 19.5)
+kstore      east     964     (99.9, 38.0)
+kstore      corner   603     (18.0, 33.6)
+kstore      north    1,092   (31.3, 71.5)
+north       north    569     (57.3, 93.5)
+north       corner   46      (75.5, 56.9)
+root        corner   292     (19.6, 44.0)
+root        north    60      (74.3, 93.6)
+==========  =======  ======  ====================
+
+The balancing step of 1.6 adds no buffer to a tap that would make the tap's latest sink later than the latest sink of
+the unbalanced tree (``runs/area-layout.rst``, runs B and D); on the 1.6 placement it ended with tap means of 239.4 to
+260.0 ps against a target of 261.5 ps and the latest sink at 260.6 ps, at the flow's own estimate. Each SRAM gate is
+hung as in 1.5, on the net of its tap's tree that brings its SRAM nearest the tap's register mean.
+
+The trunk report of the 1.6 layout (``make area-checks`` in the area-signoff run, SS with extracted parasitics, spare
+flops included):
+
+=========  ======  ======  ========  ========  =========
+Region     Sinks   SRAMs   Min (ps)  Max (ps)  Skew (ps)
+=========  ======  ======  ========  ========  =========
+ungated    358     0       204.3     252.0     47.7
+north      625     0       200.6     258.3     57.7
+kstore     2,670   1       199.1     263.1     64.0
+hist       277     2       190.8     249.0     58.2
+east       1,352   0       199.5     255.0     55.6
+capture    158     2       190.4     247.5     57.1
+adapt      1,306   2       199.0     252.2     53.2
+all                        190.4     263.1     72.7
+=========  ======  ======  ========  ========  =========
+
+==========================  ==================  =================  ================
+Gate                        Clock arrival (ps)  Enable setup (ps)  Enable hold (ps)
+==========================  ==================  =================  ================
+``u_gate_north``            31.3                +346.2             +337.6
+``u_gate_kstore``           31.2                +147.7             +389.3
+``u_gate_hist``             30.8                +232.3             +407.6
+``u_gate_east``             31.3                +262.7             +338.8
+``u_gate_capture``          31.2                +160.6             +431.2
+``u_gate_adapt``            30.8                +157.2             +380.7
+``u_grad0`` SRAM gate       183.4               +259.0             +314.5
+``u_grad1`` SRAM gate       183.1               +328.2             +297.5
+``u_snap0`` SRAM gate       186.4               +176.2             +289.2
+``u_snap1`` SRAM gate       186.5               +172.7             +292.1
+``u_hist0`` SRAM gate       175.5               +184.4             +289.2
+``u_hist1`` SRAM gate       175.2               +169.3             +306.4
+``u_store`` SRAM gate       194.1               +178.3             +228.8
+==========================  ==================  =================  ================
+
+Insertion (190.4 to 263.1 ps) and skew (72.7 ps, against 71.0 ps in 1.5) are within 350 and 80 ps, every regional gate's
+clock arrives within 140 ps, and every enable meets setup and hold at its own gate's clock pin. The latest sink is a
+spare flop on a kernel-store leaf in the east leg, the earliest snapshot bank 1's clock pin. 6,331 of 6,683 functional
+clk_core flops (94.7%) sit behind a regional gate, as in 1.5. Skew keeps 7.3 ps of margin, so it stays the figure to
+watch when the outline changes again.
