@@ -434,6 +434,30 @@ clk_core port registers 13.2 ps later at SS (9.6 ps at TT, 7.6 ps at FF) and mus
 top takes the abstract (the new L and pins), the SS, TT and FF timing models, SPEF, netlist and SDC that ``make
 area-views`` writes from the 1.6 layout with the scripts of 1.0; the abstract's obstruction covers the L only, so the
 notch is free on every layer as before. The models of 1.5 and 1.6 differ in every arc, and a top that holds both must
-read the views of the one it places. The VDD drop, 0.94% of 3%, peaks at histogram bank 1 by the east edge, 12 um
+read the views of the one it places.
+
+The timing models' port arcs at SS, as ``python3 area/port_timing.py`` reads them from the models of the rebuild of 1.5
+at HEAD (``make power-views``) and of the area-signoff run (``make area-views``); each figure is the largest entry of
+any table of that kind in the group, so it holds at the tables' largest slew and load:
+
+====================================  ===========  =====================  =====================
+Arc                                   Clock        1.5 (ps)               1.6 (ps)
+====================================  ===========  =====================  =====================
+``smp_*`` setup                       clk_core     120.7                  113.8
+``smp_*`` hold                        clk_core     108.9                  121.6
+``dec_*`` clock to output             clk_core     688.7                  715.9
+``reg_*`` setup                       clk_reg      470.0 (``reg_req``)    667.5 (``reg_req``)
+``reg_*`` hold                        clk_reg      40.5                   31.3
+``reg_*`` clock to output             clk_reg      584.8                  575.0
+``scan_*`` setup (``scan_en``)        clk_core     585.5                  560.1
+``scan_*`` hold                       clk_core     189.0                  188.5
+``scan_*`` clock to output            clk_core     762.0                  792.0
+====================================  ===========  =====================  =====================
+
+The sample inputs need 6.9 ps less setup and 12.7 ps more hold, and the decisions leave up to 27.2 ps later at the
+largest load, against the specification's budgets of 350 and 500 ps, which the 1.6 layout meets with +271.4 ps (flow
+timer, ``make area-margins``) and +156.6 ps (sign-off) at SS.
+``reg_req`` needs 197.5 ps more setup, inside a clk_reg period of 10 ns and the register port's 4.0 ns budget; its
+path in the smaller L was not traced further. The VDD drop, 0.94% of 3%, peaks at histogram bank 1 by the east edge, 12 um
 east of the last VDD strap (x 159.48); the sign-off's IR check feeds every strap as an ideal supply, as for 1.0 to 1.5,
 so the top's grid must reach the short east-leg straps as well as the full-height ones.
