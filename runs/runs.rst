@@ -410,3 +410,73 @@ place-and-route tool's own timer on placement parasitics, ideal clocks before th
      - n/a
      - n/a
      - 0 (154 of 280 windows drawn in eleven draws)
+   * - `area-layout <area-layout.rst>`_ run A (the 1.5 netlist in the 1.6 outline alone; frozen pin order failed)
+     - 8cfc4e0
+     - GDS, sign-off
+     - 44,825 after placement repair
+     - n/a
+     - +12.9 (flow, SS)
+     - 0
+     - +8.9 (flow)
+     - 141 edges over adjusted capacity, none short of tracks
+     - 0
+   * - `area-layout <area-layout.rst>`_ run B (sample pins in the die's upper half; skew 80.3 ps missed)
+     - a5db9d0 with the pin change of 96905b1
+     - GDS
+     - 44,641 after placement repair
+     - n/a
+     - +12.6 (flow, SS)
+     - 0
+     - +9.7 (flow)
+     - 117 edges over adjusted capacity
+     - 0
+   * - `area-layout <area-layout.rst>`_ run C (density 0.74, not taken)
+     - run B's sources with a scratch density
+     - global route
+     - 44,407 after placement repair
+     - n/a
+     - +9.7 (flow, SS, global route)
+     - 0
+     - n/a
+     - 266 edges over adjusted capacity
+     - n/a
+   * - `area-layout <area-layout.rst>`_ run D (balancing bounded by the latest sink; taken)
+     - 96905b1
+     - GDS
+     - 44,641 after placement repair
+     - n/a
+     - +27.8 (flow, SS)
+     - 0
+     - +9.4 (flow)
+     - 96 edges over adjusted capacity
+     - 0
+   * - `area-record <area-signoff.rst>`_ (``signoff run --record``, SIGNOFF PASS, 35.20 mW, die 22,899.5 um2)
+     - a831b32
+     - GDS, sign-off
+     - 47,231
+     - 6,895
+     - +34.1 (sign-off, SS)
+     - 0
+     - +8.8 (sign-off, FF)
+     - n/a
+     - 0
+   * - `area-signoff <area-signoff.rst>`_ (``make area-handoff``: SIGNOFF PASS under the release bars)
+     - d3ba1fb
+     - GDS, sign-off, views
+     - 47,231
+     - 6,895
+     - +34.1 (sign-off, SS)
+     - 0
+     - +8.8 (sign-off, FF)
+     - n/a
+     - 0
+   * - `area-drc <area-drc.rst>`_ (seeded DRC draws on the 1.6 layout)
+     - a831b32
+     - DRC
+     - 47,231
+     - 6,895
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (139 of 247 windows drawn in nine draws)
