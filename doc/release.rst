@@ -433,3 +433,91 @@ Open items and what is not checked
 * DRC: eleven draws covered 154 of the 280 windows; 56 outside the notch were not seen drawn (``runs/power-drc.rst``).
 * As for 1.4: capture mode and test coverage, the RTL compare points that rest on random simulation, the IR drop with
   the chip's real connection to the straps, the SRAMs' typical-only timing and power, and any use of the views by a top.
+
+Release 1.6
+===========
+
+Release 1.6 is the area recovery of 1.5: the 1.5 netlist, byte for byte, on a new layout (all layers) in an L of
+181.224 x 126.360 um, 22,899.5 um2 of die against 26,041 um2, with the notch kept at 98.82 x 65.88 um for the lane's ADC
+back end and clock generator. The slice starts at 65.14% of its L (at least 65%, the one target that 1.6 sets anew) and
+meets every other target of the 1100 MHz grade, with 35.20 mW on the bench's workload against a goal of at most
+38.0 mW. Ports, their edges and their order are those of 1.0; their positions move with the outline. Every register,
+port and cycle behaves as in 1.5. The 1.3 spare groups are placed again, 29 on the smaller rows. Releases 1.0 to 1.5
+stay buildable and signed off at the same commit.
+
+What is released
+----------------
+
+==========================  ============================================================================================
+Item                        Where it comes from
+==========================  ============================================================================================
+Release commit              the commit that adds this section, also tagged ``v1.6`` where the tag is kept; its sources
+                            of 1.6 (``area/*.patch``, ``area/*.mk``, the outline script, the floorplan check's bad
+                            copy, the SRAM gate test) are those of ``a831b32``, from which the record run's layout was
+                            built, and of ``d3ba1fb``, the release run's clone; it differs from ``d3ba1fb`` in
+                            documents and run records only
+Change                      ``area/flow.patch`` on the 1.5 copy of the sources: the outline (die 181.224 x 126.360 um,
+                            the notch kept at 98.82 x 65.88 um with its inner corner at (82.404, 60.48) um), layout
+                            scripts that take that corner from the notch's placement blockage, the floorplan check for
+                            65% with the notch's size, its corner and the pin order, and a balancing step that adds no
+                            buffer past the unbalanced tree's latest sink; no RTL, constraint or bench change
+Specification               the plan's release 1.6 section and the design review's rows W1 to W4
+Sign-off                    SIGNOFF PASS under the release bars on ``signoff/rxeq_1100_area.toml`` (30 checks), with
+                            the frozen table (ports, pin order) against the 1.0 layout rebuilt in the same run, the
+                            goals (throughput, latency, die area at most 22,900 um2, power at most 38.0 mW) and the
+                            record, and every own check on the 1.6 layout passing: ``make area-handoff`` in a clean
+                            clone at ``d3ba1fb`` (area-signoff run)
+Hand-off views              GDS, abstract LEF (the new L and pins), netlist, Liberty and SPEF at SS, TT and FF, and
+                            the SDC of both modes, written by the same ``make area-handoff`` from the 1.6 layout, all
+                            view checks passing
+Run records                 ``runs/area-layout.rst``, ``runs/area-signoff.rst``, ``runs/area-drc.rst``
+==========================  ============================================================================================
+
+Figures
+-------
+
+==========================================  ======================================  ======================================
+Figure                                      1.5 (power-record, power-signoff)       1.6 (area-record, area-signoff)
+==========================================  ======================================  ======================================
+Die, L, starting utilization                26,041 um2, 19,531 um2, 54.4%           22,899.5 um2, 16,389.2 um2, 65.14%
+Power on the workload (estimate)            34.87 mW                                35.20 mW (goal at most 38.0 mW)
+Setup slack, func, SS                       +23.1 ps                                +34.1 ps
+Hold slack, FF                              +8.8 ps at ``reg_addr[11]``             +8.8 ps at ``reg_wdata[23]``
+clk_core insertion, skew (trunk report)     180.6 to 251.6 ps, 71.0 ps              190.4 to 263.1 ps, 72.7 ps
+Regional gate arrival                       30.3 to 31.0 ps                         30.8 to 31.3 ps
+Worst regional gate enable setup            +87.0 ps                                +147.7 ps (kernel store gate)
+Worst SRAM gate enable setup                +102.4 ps (snapshot bank 0)             +169.3 ps (histogram bank 1)
+clk_core flops behind a regional gate       94.7%                                   94.7%
+Static IR drop (VDD, VSS)                   0.79%, 0.79%                            0.94%, 0.58%
+Decision output setup, SS (sign-off)        +159.4 ps at ``dec_valid``              +156.6 ps at ``dec_valid``
+Mean clk_core port register arrival, SS     214.6 ps                                227.8 ps
+Cells                                       46,176 placed (840 spares)              47,231 placed (696 spares)
+Routed wire                                 362,690 um                              393,789 um
+==========================================  ======================================  ======================================
+
+Throughput (968 per 1000 cycles), latency (exactly 10 cycles) and the bench's results are those of 1.5. The power
+figures rest on the SRAMs' typical timing views and the specification's fixed SRAM power (23.1 mW of the total), so
+they are estimates.
+
+In a clone at ``a831b32``, whose files of 1.0 to 1.5 are those of HEAD, 1.5, 1.4, 1.3, 1.2 and 1.1 (30 checks each,
+release bars) and 1.0 (29 checks) gave SIGNOFF PASS with their lock and record checks passing, and every own check of
+each passed. The 1.4 sign-off passed on its second run, after ``make stop-synth``, which its first lacked.
+Their DEF files and netlists are byte-identical to the earlier releases' builds, 1.5's to those of a
+clean clone at ``8880dd8``, the 1.5 release commit (``runs/area-signoff.rst``). CI (``.ci/run`` on a clean clone,
+bare PATH, empty HOME) passed its 15 steps in 10 minutes 50 seconds at ``fcdd7b5`` with the machine otherwise
+idle, against 34 minutes for the 13 steps of 1.5, since its groups of steps now run side by side.
+
+Open items and what is not checked
+----------------------------------
+
+* V3 of the design review, carried from 1.5: the ungated flops, the enable launchers and the port registers arrive 4 to
+  20 ps later than in 1.5 (9 to 22 ps later than 1.4); the margins that V3 protects are wider than 1.5's but the
+  ``smp_*`` input budget, 9.5 ps narrower at +271.4 ps (``runs/area-signoff.rst``).
+* The chip top balances to 1.6's own port arrivals, 13.2 ps later at SS than 1.5's (``doc/integration.rst``).
+* Spares: the stage's 2 um limit holds by its own measure (1.9 um); the spare report's centroid puts group 05 at
+  2.21 um.
+* The SRAM gate test judges the gates' logic in shift on the netlist with LVT cells mapped to RVT models, not their
+  timing; the sign-off's mutants on the SE pins are still set aside.
+* DRC: nine draws covered 139 of the 247 windows of the 1.6 die; 48 outside the notch were not seen drawn (``runs/area-drc.rst``).
+* As for 1.5: capture mode and test coverage, the RTL compare points that rest on random simulation, the IR drop with
+  the chip's real connection to the straps, the SRAMs' typical-only timing and power, and any use of the views by a top.

@@ -22,6 +22,7 @@ edge of the corner region, histogram banks in the east leg, the notch (ADC back 
 | 1.3, spare cells in the 1.2 layout | 7df8adc (tag `v1.3` where tags are kept) | spares-signoff: `make spares-handoff` at c7cdc69 | signed off: SIGNOFF PASS under the release bars (30 passed), every own check and view check passing |
 | 1.4, stop at the block boundary, metal-only on 1.3 | e5a74aa (tag `v1.4` where tags are kept) | stop-signoff: `make stop-handoff` at 29657f8 | signed off: SIGNOFF PASS under the release bars (30 passed), every own check and view check passing |
 | 1.5, power recovery of the 1100 MHz grade, all layers | 8880dd8 (tag `v1.5` where tags are kept) | power-record (layout of 434dc30); power-signoff: `make power-handoff` at 1597e47 | signed off: SIGNOFF PASS under the release bars (30 passed), 34.87 mW against a goal of 38.0 mW, every own check and view check passing; the review's V3 arrival wording is open (State) |
+| 1.6, area recovery: the 1.5 design in an L of 22,899.5 um2 | the commit that adds the 1.6 release note (tag `v1.6` where tags are kept) | area-record (layout of a831b32); area-signoff: `make area-handoff` at d3ba1fb | signed off: SIGNOFF PASS under the release bars (30 passed), die 22,899.5 um2 against a goal of at most 22,900 um2, start utilization 65.14% (at least 65%), 35.20 mW, every own check and view check passing; V3's arrival wording stays open (State) |
 
 Release 1.1 is an ECO on the 1.0 layout. Its RTL, constraint, model and bench changes are patches in `eco/framing/`, applied
 to a copy of the sources. The RTL, bench, model, vectors, constraints and flow scripts of release 1.0 are unchanged since
@@ -58,6 +59,17 @@ the net of its tap's tree that brings its SRAM nearest the tap's register mean (
 groups are placed again on it by the spare stage. A lockstep comparison of the 1.4 and 1.5 RTL shows the same outputs
 on every edge and the same SRAM contents (`runs/power-lockstep.rst`).
 
+Release 1.6 is the area recovery of 1.5: the 1.5 netlist, byte for byte, on a new layout (all layers) in an L of
+181.224 x 126.360 um (22,899.5 um2 of die against 26,041 um2), with the notch kept at 98.82 x 65.88 um for the lane's
+ADC back end and clock generator. The west leg's width and the south leg's height come from the 1.5 netlist at a
+starting utilization of 65% of the L, rounded down to whole sites and rows; the die goal of 22,900 um2 binds, and the
+slice starts at 65.14%. Ports, their edges and order are those of 1.0; their positions move with the new outline
+(`doc/integration.rst`). Its sources are the 1.5 copy with `area/flow.patch`: the outline, layout scripts that take
+the notch's inner corner from its blockage, the floorplan check for 65% with the notch's size and the pin order, and a
+balancing step bounded by the unbalanced tree's latest sink (`runs/area-layout.rst`). The 1.3 spare groups are placed
+again, 29 on the smaller rows. Every target of the grade is met on the outline alone: netlist area and density caps, the
+plan's later levers, were not needed.
+
 ## Targets and results
 
 Release 1.0 figures come from the signoff-closure run (`runs/signoff-closure.rst`), release 1.1 figures from the eco-framing
@@ -67,27 +79,30 @@ runs (`runs/eco-framing.rst`), release 1.2 figures from the grade-signoff runs (
 figures), release 1.4 figures from the stop runs (`runs/stop-change.rst`, `runs/stop-signoff.rst`; the record with the
 layout of a77eea3 and the release run at 29657f8 gave the same figures on byte-identical DEF files), release 1.5 figures
 from the power runs (`runs/power-signoff.rst`; the record with the layout of 434dc30 and the release run at 1597e47 gave
-the same figures on byte-identical DEF files). The 1.2 targets are those of 1.0 but the clk_core period of 909 ps, a symbol latency of exactly 10 cycles and the
-SRAM power for IR scaled to the clock; 1.3, 1.4 and 1.5 keep those of 1.2.
+the same figures on byte-identical DEF files), release 1.6 figures from the area runs (`runs/area-layout.rst`,
+`runs/area-signoff.rst`; the record with the layout of a831b32 and the release run at d3ba1fb gave the same figures on
+byte-identical DEF files). The 1.2 targets are those of 1.0 but the clk_core period of 909 ps, a symbol latency of exactly 10 cycles and the
+SRAM power for IR scaled to the clock; 1.3, 1.4, 1.5 and 1.6 keep those of 1.2, but that 1.6 starts at 65% or more of its
+smaller L.
 
-| Target (specification) | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 |
-|---|---|---|---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, at the release's clock | slack >= 0 | +43.3 ps (func), +671 ps (shift) | +43.3 ps (func), +632 ps (shift) | +17.3 ps (func, at 1.1 GHz), +679 ps (shift) | +18.1 ps (func, at 1.1 GHz), +679 ps (shift) | +18.1 ps (func, at 1.1 GHz), +679 ps (shift) | +23.1 ps (func, at 1.1 GHz), +647.6 ps (shift) |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +2.6 ps (FF, both modes, at `scan_in[0]`) | +2.7 ps (FF, both modes, at `scan_in[0]`) | +9.4 ps (FF, both modes, at `scan_in[0]`) | +8.5 ps (FF, both modes, at `scan_in[0]`) | +8.9 ps (FF, both modes, at `scan_in[0]`) | +8.8 ps (FF, both modes, at `reg_addr[11]`) |
-| Sample input delay 350 ps, decision output delay 500 ps, register port 4.0 ns | in the SDC | sign-off sdc and slack pass | sign-off sdc and slack pass | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +159.4 ps |
-| Throughput | >= 960 decision words per 1000 cycles | 968 | 968 | 968 (8.8 GBd at 1.1 GHz) | 968 | 968 | 968 |
-| Sample pin to decision pin latency | <= 11 cycles | 10 | 10 | 10 (exactly 10, a goal of the grade) | 10 (exactly 10) | 10 (exactly 10) | 10 (exactly 10) |
-| clk_core insertion delay, SRAM clock pins included | <= 350 ps | 177.0 to 253.0 ps | 177.0 to 253.0 ps | 179.4 to 253.7 ps | 179.4 to 253.8 ps | 179.4 to 253.8 ps | 180.6 to 251.6 ps |
-| clk_core skew | <= 80 ps | 76.0 ps (trunk report, derates included); 28.1 ps by sign-off's path measure | 76.0 ps; 28.1 ps | 74.3 ps; 26.3 ps | 74.4 ps; 26.5 ps | 74.4 ps; 26.5 ps | 71.0 ps; 23.3 ps |
-| Clock arrival at every regional gate | <= 140 ps | 30.5 to 31.2 ps | 30.5 to 31.2 ps | 30.4 to 31.1 ps | 30.5 to 31.2 ps | 30.5 to 31.2 ps | 30.3 to 31.0 ps |
-| Gate enables at each gate's own arrival | slack >= 0 | setup +142.6 ps, hold +346.2 ps (worst) | setup +130.0 ps, hold +347.9 ps (worst) | setup +74.9 ps, hold +328.0 ps (worst) | setup +74.7 ps, hold +329.8 ps (worst) | setup +74.7 ps, hold +329.8 ps (worst) | regional setup +87.0 ps, hold +345.5 ps; SRAM gates setup +102.4 ps, hold +223.2 ps (worst) |
-| clk_core flops behind a regional gate | >= 90% | 95.0% (6,331 of 6,663) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683; the 70 spare flops apart) | 94.7% (as 1.3) | 94.7% (6,331 of 6,683; the 70 spare flops apart) |
-| Full scan | every flop in a chain | 6,747 of 6,747 flops in 8 chains; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; the 70 spare flops stay outside the chains by design | 6,767 of 6,767; no spare flop used | 6,767 of 6,767; shift simulation passes; the 70 spare flops stay outside the chains |
-| SLVT share of cells | <= 25% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% |
-| Starting utilization | 54% | 54.0% of the L-shaped core, outline frozen at 197.64 x 131.76 um | 54.1% (patched netlist), same outline | 54.4% (synthesis with the area goal), same outline | 54.4% (the 1.2 netlist), same outline | 54.4% (the 1.2 netlist), same outline | 54.4% (the 1.5 netlist), same outline |
-| Static IR drop per rail, fed at the M9 supply pins | <= 3% | VDD 0.89%, VSS 0.90% | VDD 0.89%, VSS 0.90% | VDD 0.97%, VSS 0.98% (SRAM power scaled to 1.1 GHz) | VDD 0.97%, VSS 0.98% | VDD 0.97%, VSS 0.98% | VDD 0.79%, VSS 0.79% |
-| DRC, LVS, routing | clean | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's; every changed-wire window drawn | pass, no marker beyond a stock block's; seeded draws in `runs/power-drc.rst` |
-| Size | about 50,000 cells (estimate) | 44,178 placed (38,913 synthesized) at QUAD_TERMS = 4, the nearest of 2 to 4 | 44,334 placed | 45,084 placed (39,967 synthesized) | 45,924 placed: 45,084 of 1.2 and 840 spare cells | 45,924 placed, the cells of 1.3; 9 spares in use | 46,176 placed: 45,336 and 840 spare cells (39,898 synthesized) |
+| Target (specification) | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 | 1.6 |
+|---|---|---|---|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, at the release's clock | slack >= 0 | +43.3 ps (func), +671 ps (shift) | +43.3 ps (func), +632 ps (shift) | +17.3 ps (func, at 1.1 GHz), +679 ps (shift) | +18.1 ps (func, at 1.1 GHz), +679 ps (shift) | +18.1 ps (func, at 1.1 GHz), +679 ps (shift) | +23.1 ps (func, at 1.1 GHz), +647.6 ps (shift) | +34.1 ps (func, at 1.1 GHz), +595.6 ps (shift) |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +2.6 ps (FF, both modes, at `scan_in[0]`) | +2.7 ps (FF, both modes, at `scan_in[0]`) | +9.4 ps (FF, both modes, at `scan_in[0]`) | +8.5 ps (FF, both modes, at `scan_in[0]`) | +8.9 ps (FF, both modes, at `scan_in[0]`) | +8.8 ps (FF, both modes, at `reg_addr[11]`) | +8.8 ps (FF, both modes, at `reg_wdata[23]`) |
+| Sample input delay 350 ps, decision output delay 500 ps, register port 4.0 ns | in the SDC | sign-off sdc and slack pass | sign-off sdc and slack pass | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +159.4 ps | sign-off sdc and slack pass; decision outputs +156.6 ps |
+| Throughput | >= 960 decision words per 1000 cycles | 968 | 968 | 968 (8.8 GBd at 1.1 GHz) | 968 | 968 | 968 | 968 |
+| Sample pin to decision pin latency | <= 11 cycles | 10 | 10 | 10 (exactly 10, a goal of the grade) | 10 (exactly 10) | 10 (exactly 10) | 10 (exactly 10) | 10 (exactly 10) |
+| clk_core insertion delay, SRAM clock pins included | <= 350 ps | 177.0 to 253.0 ps | 177.0 to 253.0 ps | 179.4 to 253.7 ps | 179.4 to 253.8 ps | 179.4 to 253.8 ps | 180.6 to 251.6 ps | 190.4 to 263.1 ps |
+| clk_core skew | <= 80 ps | 76.0 ps (trunk report, derates included); 28.1 ps by sign-off's path measure | 76.0 ps; 28.1 ps | 74.3 ps; 26.3 ps | 74.4 ps; 26.5 ps | 74.4 ps; 26.5 ps | 71.0 ps; 23.3 ps | 72.7 ps; 26.6 ps |
+| Clock arrival at every regional gate | <= 140 ps | 30.5 to 31.2 ps | 30.5 to 31.2 ps | 30.4 to 31.1 ps | 30.5 to 31.2 ps | 30.5 to 31.2 ps | 30.3 to 31.0 ps | 30.8 to 31.3 ps |
+| Gate enables at each gate's own arrival | slack >= 0 | setup +142.6 ps, hold +346.2 ps (worst) | setup +130.0 ps, hold +347.9 ps (worst) | setup +74.9 ps, hold +328.0 ps (worst) | setup +74.7 ps, hold +329.8 ps (worst) | setup +74.7 ps, hold +329.8 ps (worst) | regional setup +87.0 ps, hold +345.5 ps; SRAM gates setup +102.4 ps, hold +223.2 ps (worst) | regional setup +147.7 ps, hold +337.6 ps; SRAM gates setup +169.3 ps, hold +228.8 ps (worst) |
+| clk_core flops behind a regional gate | >= 90% | 95.0% (6,331 of 6,663) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683; the 70 spare flops apart) | 94.7% (as 1.3) | 94.7% (6,331 of 6,683; the 70 spare flops apart) | 94.7% (6,331 of 6,683; the 58 spare flops apart) |
+| Full scan | every flop in a chain | 6,747 of 6,747 flops in 8 chains; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; the 70 spare flops stay outside the chains by design | 6,767 of 6,767; no spare flop used | 6,767 of 6,767; shift simulation passes; the 70 spare flops stay outside the chains | 6,767 of 6,767; shift simulation passes; the 58 spare flops stay outside the chains |
+| SLVT share of cells | <= 25% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% |
+| Starting utilization | 54% | 54.0% of the L-shaped core, outline frozen at 197.64 x 131.76 um | 54.1% (patched netlist), same outline | 54.4% (synthesis with the area goal), same outline | 54.4% (the 1.2 netlist), same outline | 54.4% (the 1.2 netlist), same outline | 54.4% (the 1.5 netlist), same outline | 65.14% of the smaller L (at least 65%, the one target 1.6 sets anew), outline 181.224 x 126.36 um |
+| Static IR drop per rail, fed at the M9 supply pins | <= 3% | VDD 0.89%, VSS 0.90% | VDD 0.89%, VSS 0.90% | VDD 0.97%, VSS 0.98% (SRAM power scaled to 1.1 GHz) | VDD 0.97%, VSS 0.98% | VDD 0.97%, VSS 0.98% | VDD 0.79%, VSS 0.79% | VDD 0.94%, VSS 0.58% |
+| DRC, LVS, routing | clean | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's; every changed-wire window drawn | pass, no marker beyond a stock block's; seeded draws in `runs/power-drc.rst` | pass, no marker beyond a stock block's; seeded draws in `runs/area-drc.rst` |
+| Size | about 50,000 cells (estimate) | 44,178 placed (38,913 synthesized) at QUAD_TERMS = 4, the nearest of 2 to 4 | 44,334 placed | 45,084 placed (39,967 synthesized) | 45,924 placed: 45,084 of 1.2 and 840 spare cells | 45,924 placed, the cells of 1.3; 9 spares in use | 46,176 placed: 45,336 and 840 spare cells (39,898 synthesized) | 47,231 placed: 46,535 and 696 spare cells (39,898 synthesized, the 1.5 netlist) |
 
 The 1.1 ECO's own targets, goals in `signoff/rxeq_framing.toml`:
 
@@ -133,7 +148,22 @@ The 1.5 power recovery's own targets, goals in `signoff/rxeq_1100_power.toml` an
 | Spare groups of 1.3 | same grid and kinds | 35 groups, 840 cells, centres at most 2.5 um from their points (stage limit 3 um for 1.5, 2 um before) |
 | DRC windows seen drawn | recorded | 154 of 280 in eleven draws, every draw passing (`runs/power-drc.rst`) |
 
-Power on the bench's workload is 38.95 mW (1.0), 39.02 mW (1.1), 42.18 mW (1.2 at 1.1 GHz, no SLVT cell) 42.23 mW (1.3), 42.23 mW (1.4) and 34.87 mW (1.5, with the SRAM gates; goal at most 38.0 mW). The power
+The 1.6 area recovery's own targets, goals in `signoff/rxeq_1100_area.toml` and the review's rows W1 to W4:
+
+| Target | Limit | Measured |
+|---|---|---|
+| Die area | <= 22,900 um2 | 22,899.5 um2 (181.224 x 126.360 um; 26,041 um2 in 1.0 to 1.5) |
+| Starting utilization of the L (W1) | >= 65% | 65.14% (`make area-outline`; the floorplan check reads 65.1% on the routed layout, and fails its bad copy) |
+| Notch (W2) | 98.82 x 65.88 um at the northeast corner | 98.82 x 65.88 um, inner corner at (82.404, 60.48) um (floorplan check) |
+| Outline rounding (W3) | legs rounded down to whole sites and rows | west leg 1,526 sites (82.404 um; 1,531 at 65% would exceed the die goal), south leg 224 rows (60.48 um), 15.12 um of rows above the histogram banks' keep-outs (at least 15 um) |
+| Ports and pin order against 1.0 | unchanged | frozen check passes (ports, pin order) |
+| Power on the bench's workload at 909 ps (estimate) | <= 38.0 mW | 35.20 mW (34.87 mW in 1.5) |
+| Margins of 1.5 | recorded before and after | setup +34.1 ps (+23.1), FF hold +8.8 ps (+8.8), skew 72.7 ps (71.0), worst regional enable +147.7 ps (+87.0), worst SRAM gate enable +169.3 ps (+102.4) |
+| Spare groups (W4) | same grid pitch and kinds, count from the grid | 29 groups, 696 cells; centres at most 1.9 um from their points by the stage's measure (limit 2 um), group 05 at 2.21 um by the spare report's |
+| SRAM gates' test enable | each SRAM clock pin pulses in shift with its chip enable low | passes on all 7; fails on a copy with one gate's SE tied low (`make area-sram-gate-test`, `area-sram-gate-test-bad`) |
+| DRC windows seen drawn | recorded | 139 of 247 in nine draws, every draw passing; 48 outside the notch not seen drawn (`runs/area-drc.rst`) |
+
+Power on the bench's workload is 38.95 mW (1.0), 39.02 mW (1.1), 42.18 mW (1.2 at 1.1 GHz, no SLVT cell) 42.23 mW (1.3), 42.23 mW (1.4), 34.87 mW (1.5, with the SRAM gates; goal at most 38.0 mW) and 35.20 mW (1.6, in the smaller L). The power
 report gives the macros 30.00 mW of 1.0's figure: the specification's SRAM power, which adds up to 21 mW (four 256-word
 SRAMs at 4 mW, the kernel store at 3 mW, two gradient banks at 1 mW), on top of the 9.0 mW that the SRAMs' Liberty views
 give them, so the SRAMs are counted twice over in it (23.1 and 9.5 mW of 1.2's 32.57 mW). Power and IR drop are estimates,
@@ -154,7 +184,8 @@ The corrected size estimate of the block is about 45,000 placed cells at QUAD_TE
 | `eco/` | release 1.1: the patches (`eco/framing/`), the ECO script on the 1.0 layout, its make include, picture and reports; release 1.4: the patches (`eco/stop/`), the cut finder and metal-only stage on the 1.3 layout, margins, picture and make include |
 | `grade/` | release 1.2: the grade's constraint patch, its design setting, its make include, and the class, margin and DRC-window reports |
 | `power/` | release 1.5: the RTL and flow patches, the make includes, the lockstep comparison (`power/lockstep/`), the power breakdown, arrival and stage power scripts |
-| `signoff/` | sign-off configurations (`rxeq.toml` for 1.0, `rxeq_framing.toml` for 1.1, `rxeq_1100.toml` for 1.2, `rxeq_1100_spares.toml` for 1.3, `rxeq_1100_stop.toml` for 1.4, `rxeq_1100_power.toml` for 1.5), locked limits, the project's own checks |
+| `area/` | release 1.6: the flow patch, the make includes, the outline derivation, the floorplan check's bad copy, the density report, and the SRAM gate test-enable test (`area/sram_gate/`) |
+| `signoff/` | sign-off configurations (`rxeq.toml` for 1.0, `rxeq_framing.toml` for 1.1, `rxeq_1100.toml` for 1.2, `rxeq_1100_spares.toml` for 1.3, `rxeq_1100_stop.toml` for 1.4, `rxeq_1100_power.toml` for 1.5, `rxeq_1100_area.toml` for 1.6), locked limits, the project's own checks |
 | `tools/` | the tool layer: synthesis script, tool names, wrappers and tool notes (`tools/README.rst`) |
 | `runs/` | run table, run records, `signoff.csv` |
 
@@ -209,17 +240,31 @@ Verilator, KLayout and the ASAP7 kit, and the synthesis, place-and-route, simula
   of V3; `make stage-power STAGE_DEF=...` gives the flow's power estimate of a stage's layout on the workload
   (`runs/power-tree.rst`). Any target of the 1.5 flow runs as `make power-TARGET` (for example `make power-cts`).
 
-The test command is `make ci` (run by `.ci/run`; 34 minutes on this machine for its 13 steps at 2f1ae8e, 25 of them in
-the steps of 1.0 to 1.4, which the 1.4 release measured at 15 minutes, and 9 in the step of 1.5): the model's tests, `signoff run --only
-lock,design,bench,coverage,mutants`, the flow through global placement with its stage checks, equivalence of that netlist with
-the RTL, `signoff run --early`, the floorplan check and its bad case, the own checks, and for release 1.1 the patched
-model's tests and `signoff run --only lock,design,bench` on the patched copy, and for release 1.2 the grade's flow through
-global placement with its stage checks, the equivalence of that netlist with the grade's RTL, `signoff run --early` and
-`signoff run --only lock,design` on `signoff/rxeq_1100.toml`, and for release 1.3 `signoff run --only lock,design` on
-`signoff/rxeq_1100_spares.toml`, and for release 1.4 the patched model's tests, `signoff run --only lock,design,bench` on
-the 1.4 copy and `signoff run --only lock,design` on `signoff/rxeq_1100_stop.toml`, and for release 1.5 its
-flow through global placement, the equivalence of that netlist with the 1.5 RTL, `signoff run --early` on it,
-`signoff run --only lock,design,bench` on `signoff/rxeq_1100_power.toml` and the short lockstep comparison.
+- `make area-handoff`: release 1.6 from an empty build folder: the 1.0 layout (for the frozen table) beside the 1.6
+  flow in its copy (synthesis to the spare stage, `make area-layout`), the sign-off under the release bars on
+  `signoff/rxeq_1100_area.toml`, the margins and arrivals (`make area-margins`), the power breakdown (`make
+  area-breakdown`), every own check with the spare report and the 1.6 checks (`make area-checks`: the outline, the
+  floorplan check's bad copy, the SRAM gate test and its tied copy among them), and the views with their checks (`make
+  area-views`). It took 36 minutes on this machine (area-signoff run). `make area-record` renews the 1.6 record; `make
+  area-outline` derives the outline from the 1.5 netlist; `make area-tap-arrivals` gives the tap arrivals; `python3
+  area/density.py LAYOUT.def LEF...` the standard-cell density by zone. Any target of the 1.6 flow runs as `make area-TARGET` (for example `make
+  area-place`).
+
+The test command is `make ci` (run by `.ci/run`; 10 minutes 50 seconds on this machine, otherwise idle, for its 15 steps at fcdd7b5, 10:43 of them in the steps). Its 15 steps run in five groups side by side, each group
+in its own copy of the sources under `build/ci` with its own build folder, one group for every three cores, and each step
+keeps its log in `build/ci/logs`; a failing step fails the run, and the last lines list every step's result and time.
+The steps: the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement
+with its stage checks, equivalence of that netlist with the RTL, `signoff run --early`, the floorplan check and its bad
+case, the own checks, and for release 1.1 the patched model's tests and `signoff run --only lock,design,bench` on the
+patched copy, and for release 1.2 the grade's flow through global placement with its stage checks, the equivalence of
+that netlist with the grade's RTL, `signoff run --early` and `signoff run --only lock,design` on
+`signoff/rxeq_1100.toml`, and for release 1.3 `signoff run --only lock,design` on `signoff/rxeq_1100_spares.toml`, and
+for release 1.4 the patched model's tests, `signoff run --only lock,design,bench` on the 1.4 copy and `signoff run
+--only lock,design` on `signoff/rxeq_1100_stop.toml`, and for release 1.5 its flow through global placement, the
+equivalence of that netlist with the 1.5 RTL, `signoff run --early` on it, `signoff run --only lock,design,bench` on
+`signoff/rxeq_1100_power.toml` and the short lockstep comparison, and for release 1.6 the outline, its flow through
+global placement with the floorplan check, the equivalence of that netlist with the RTL, `signoff run --early` on the
+placed layout and `signoff run --only lock,design,bench` on `signoff/rxeq_1100_area.toml`.
 
 ## State
 
@@ -227,11 +272,26 @@ Figures in this README come from the runs it names: 1.0 from signoff-closure (co
 4298c17 and 353c961), 1.2 from grade-signoff (commits 0781553 and a283578), 1.3 from spares-stage and spares-signoff
 (commits 627d03c and c7cdc69), 1.4 from stop-change, stop-signoff and stop-drc (the layout of a77eea3 and the release run at
 29657f8), 1.5 from power-breakdown, power-tree, power-record, power-signoff, power-lockstep and power-drc (the layout of
-434dc30 and the release run at 1597e47). `doc/release.rst` describes the six releases. RTL was frozen at commit 5723790 and
+434dc30 and the release run at 1597e47), 1.6 from area-layout, area-record, area-signoff and area-drc (the layout of
+a831b32 and the release run at d3ba1fb). `doc/release.rst` describes the seven releases. RTL was frozen at commit 5723790 and
 changed once after that, at 2086ec0, for the hand-off review's full-scan finding (`doc/design_review.rst`, H1). Release 1.1
 changes RTL only through the patch `eco/framing/rtl.patch`, releases 1.2 and 1.3 not at all, release 1.4 only through
 `eco/stop/rtl.patch`, for the plan's release 1.4 section and the design review's rows U1 to U3, and release 1.5 only
-through `power/rtl.patch`, for the plan's release 1.5 section (the SRAM gates) and the review's rows V1 to V4.
+through `power/rtl.patch`, for the plan's release 1.5 section (the SRAM gates) and the review's rows V1 to V4. Release
+1.6 changes no RTL: its netlist is that of 1.5, byte for byte.
+
+Since 1.5, the Makefile includes `area/area.mk` and CI runs its steps side by side through `.ci/steps.py`; no file of
+1.0 to 1.5 changed. In a clone at a831b32, `make final`, `make framing-final`, `make
+grade-stop-final` and `make power-layout` rebuilt 1.0 to 1.5, and `signoff run` gave 1.5's, 1.4's, 1.3's, 1.2's and
+1.1's SIGNOFF PASS under the release bars (30 checks each, lock and record passing) and 1.0's SIGNOFF PASS (29 checks,
+record passing), with every own check of each passing (`make power-margins`, `make power-checks`, `make power-views`,
+`make grade-stop-record-data`, `make stop-checks`, `make stop-views`, `make spares-checks`, `make grade-checks`, `make
+framing-checks`, and 1.0's trunk report, floorplan check and own checks with their bad cases). The first 1.4 run failed its size, equivalence, gate
+simulation and record checks for want of the 1.4 copy's synthesized netlist, which `make stop-handoff` builds with `make
+stop-synth`; after `make stop-synth` in the same clone it passed. The DEF files and
+netlists of 1.0 to 1.4 are byte-identical to those of the 1.5 release's rebuilds, and those of 1.5 to those that a clean
+clone at 8880dd8, the 1.5 release commit, built on the same machine; the GDS files were not compared. The hashes are in
+`runs/area-signoff.rst`.
 
 Since 1.4, the Makefile includes `power/power.mk` and CI runs the 1.5 step; no file of 1.0 to 1.4 changed. In a clean
 clone at 1597e47, `make grade-stop-final`, `make final` and `make framing-final` rebuilt 1.0 to 1.4, and `signoff run`
@@ -271,7 +331,11 @@ with their [frozen] table against 1.2 and a metal-only trial on them, the stop a
 change on 1.3 with its [frozen] table (base layers) and goals, its bench (U1 to U3) and DRC over every window with a changed
 wire, the power recovery of 1.5 (34.87 mW against a goal of 38.0 mW) on a new layout with its [frozen] table against 1.0,
 the SRAM gates with their enables timed at each gate, the spare groups placed again, the lockstep comparison with 1.4 and
-its fail-once run, review rows V1, V2 and V4, and every target in the tables above but the V3 row.
+its fail-once run, review rows V1, V2 and V4, the area recovery of 1.6 (die 22,899.5 um2 against a goal of at most
+22,900 um2, starting utilization 65.14% against at least 65%, 35.20 mW) on a new layout in a smaller L with its [frozen]
+table (ports, pin order) against 1.0, the outline derived from the 1.5 netlist, the floorplan check of 1.6 and its bad
+copy, the spare groups placed again on the new rows, the test of the SRAM gates' test enable and its tied copy, CI with
+its steps side by side, review rows W1 to W4, and every target in the tables above but the V3 row.
 `signoff/pending` has no row: nothing is pending.
 
 Open, and written down where they stand:
@@ -284,7 +348,8 @@ Open, and written down where they stand:
   74.4 ps, +8.5 ps and +18.1 ps (`runs/spares-signoff.rst` gives the causes of the changes); in 1.4 at 74.4 ps, +8.9 ps
   and +18.1 ps (the hold path is unchanged and the 0.4 ps was not traced, `runs/stop-signoff.rst`); in 1.5 at
   71.0 ps, +8.8 ps (on `reg_addr[11]`, a clk_reg port input that the SRAM gates do not reach, 0.1 ps under 1.4's) and
-  +23.1 ps (`runs/power-signoff.rst`).
+  +23.1 ps (`runs/power-signoff.rst`); in 1.6 at 72.7 ps (its latest sink a spare flop on a kernel-store leaf), +8.8
+  ps (on `reg_wdata[23]`, a clk_reg port input) and +34.1 ps (`runs/area-signoff.rst`).
 - Release 1.5, V3 of the design review: the ungated flops, the enable launchers and the port registers arrive 1 to 11
   ps later than in 1.4 (SS, extracted; latest and mean 250.9 and 242.0 ps for the launchers against 244.7 and 234.3),
   because the balancing step left two taps 15 to 19 ps later than in 1.4 on the new placement. The margins that V3
@@ -293,18 +358,32 @@ Open, and written down where they stand:
   met V3 for three of the four groups but missed the `dec_*` registers by 1.7 ps and spent 3.0 ps of setup and 2.8 ps of
   FF hold, so it was not taken (`runs/power-tree.rst`). What limits it: the balancing aims every tap at the latest tap's
   mean, not at a given arrival.
-- Release 1.5: the sign-off's mutant draw set aside both mutants on the SRAM gates' test enable (`scan_en` stuck at 0 at
-  the SE pin), as scan-mode-only logic, so no test judges that pin; the SRAMs are in no scan chain. A gate enable set
+- Release 1.6 carries V3: its tree arrives 4 to 20 ps later than 1.5's at the same registers (latest and mean 261.4 and
+  246.4 ps for the enable launchers, 251.9 and 248.5 ps for the ungated flops), with insertion and the port registers'
+  mean arrival about 10 to 13 ps later; the cause was measured, not traced. The margins that V3 protects are wider than
+  1.5's (worst regional enable +147.7 ps, `dec_*` budget +128.1 ps) but the `smp_*` input budget, +271.4 ps against
+  +280.9 ps (`runs/area-signoff.rst`). What limits it is as for 1.5: the balancing aims every tap at the latest tap, not at
+  a given arrival; no attempt was made in 1.6 to move the arrivals.
+- Releases 1.5 and 1.6: the sign-off's mutant draw sets aside both mutants on the SRAM gates' test enable (`scan_en`
+  stuck at 0 at the SE pin) as scan-mode-only logic, and the SRAMs are in no scan chain. Since 1.6, `make
+  area-sram-gate-test` judges that pin: it simulates the routed netlist in shift and checks that each SRAM clock pin
+  pulses in every cycle with its chip enable low, and fails on a copy with one gate's SE tied low. It passes on the 1.6
+  netlist and, given `SRAM_GATE_NETLIST`, on the 1.5 spare netlist of the rebuild at HEAD. It runs without timing and
+  with the LVT cells mapped to their RVT models, so it judges the gates' logic only. A gate enable set
   more often than needed changes only the power, which the bench and the lockstep comparison cannot see; the power
   check and the SRAM clock shares do. The lockstep comparison's other limits are listed in `runs/power-lockstep.rst`.
-- CI: `.ci/run` on a clean clone of 2f1ae8e (bare PATH, empty HOME, the machine otherwise idle) passed its 13 steps in 34
-  minutes, above the 20 minutes or so that release 1.5 asks. The steps of 1.0 to 1.4 took 25 of them in that run (15
-  minutes when 1.4 was released) and the 1.5 step 9 (its flow through global placement, equivalence, the early sign-off
-  on the placed layout, the lock, design and bench checks, and the short lockstep comparison). The steps run one after
-  another; running them side by side or taking the 1.5 early check on the synthesized netlist alone was not tried.
+- CI: `.ci/run` on a clean clone of fcdd7b5 (bare PATH, empty HOME, the machine otherwise idle) passed its 15 steps
+  in 10 minutes 50 seconds, within the about 20 minutes that release 1.6 asks (34 minutes for the 13 steps of 1.5, one
+  after another). The steps run in five groups side by side; the longest are the 1.5 step (9:04), the bench and
+  mutants of 1.0 (7:59), the grade's step (7:34) and the 1.6 step (7:18). A first run at d3ba1fb, beside a sign-off and
+  two DRC draws, passed in 11:44. Every step keeps its log, and a failing step fails the run.
 - Release 1.5's spare stage allows a group centre 3 um from its grid point (2 um for 1.3): the group beside the notch's
   inner corner, among the regional gates and the root's buffers, moved 2.5 um on the 1.5 layout. The 1.5 power figures,
   like the earlier ones, rest on the SRAMs' typical views and the specification's fixed SRAM power, and are estimates.
+- Release 1.6's spare stage keeps the default limit of 2 um on a group centre's move by its own measure (1.9 um at
+  worst, group 05); the spare report, which takes the centroid of the cells' centres, puts group 05 2.21 um from its
+  point. Why group 05 moved further than the others was not traced. The 1.6 power figure (35.20 mW, 0.33 mW above 1.5's)
+  rests on the same estimates as 1.5's; its 8.6% more routed wire than 1.5 was measured, not traced net by net.
 - Release 1.2 closed with the flow's own sizing (LVT share 35.4% against 23.3%). The plan's placement, wire, SLVT and
   restructuring levers were not needed and not tried.
 - One mutant survivor stays in the default draw, for behaviour the specification does not define, and four in the seed 2
@@ -333,6 +412,7 @@ the 42 windows that hold spare cells; the draws favour the middle of the L, and 
 `spare_g27` and all of `spare_g02`) were not seen drawn in the 18 draws after the last new one, nor among the windows of 15
 more seeds screened during 1.4 (`runs/spares-signoff.rst`).
 For 1.4, five draws covered all 17 windows that hold a changed wire (`runs/stop-drc.rst`). For 1.5, a new layout on every layer, eleven draws covered 154 of the 280 windows,
-and 56 outside the notch were not seen drawn (`runs/power-drc.rst`). Also not checked: capture mode and test coverage, the RTL compare points that rest on random
+and 56 outside the notch were not seen drawn (`runs/power-drc.rst`). For 1.6, a new layout on every layer, nine draws covered 139 of the 247 windows of its smaller die, and 48 outside the notch were not seen drawn
+(`runs/area-drc.rst`). Also not checked: capture mode and test coverage, the RTL compare points that rest on random
   simulation (316 in the closure run and in the 1.1 record run, 118 in the repeat at d070651, 120 in the 1.2 runs: the count
   varies between runs), the point-fed IR case since the bank grid, and any top-level use of the views.
