@@ -451,11 +451,12 @@ What is released
 ==========================  ============================================================================================
 Item                        Where it comes from
 ==========================  ============================================================================================
-Release commit              the commit that adds this section, also tagged ``v1.6`` where the tag is kept; its sources
-                            of 1.6 (``area/*.patch``, ``area/*.mk``, the outline script, the floorplan check's bad
-                            copy, the SRAM gate test) are those of ``a831b32``, from which the record run's layout was
-                            built, and of ``d3ba1fb``, the release run's clone; it differs from ``d3ba1fb`` in
-                            documents and run records only
+Release commit              9d487ef (full name 9d487ef5f2272e9bc81ee1a2c53edfa72d941bc4), also tagged ``v1.6`` where
+                            the tag is kept; its sources of 1.6 (``area/*.patch``, ``area/*.mk``, the outline script,
+                            the floorplan check's bad copy, the SRAM gate test) are those of ``a831b32``, from which
+                            the record run's layout was built, and of ``d3ba1fb``, the release run's clone; it differs
+                            from ``d3ba1fb`` in documents, run records and two report scripts
+                            (``area/port_timing.py``, ``area/drc_cover.py``) only
 Change                      ``area/flow.patch`` on the 1.5 copy of the sources: the outline (die 181.224 x 126.360 um,
                             the notch kept at 98.82 x 65.88 um with its inner corner at (82.404, 60.48) um), layout
                             scripts that take that corner from the notch's placement blockage, the floorplan check for
