@@ -56,7 +56,6 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw.fakeram_256x64 = 4.4
 macro_mw.fakeram7_64x256 = 3.3
 macro_mw.fakeram7_64x28 = 1.1
 macro_mw.fakeram7_128x64 = 2.5
