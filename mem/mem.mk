@@ -87,8 +87,9 @@ mem-margins-run:
 	@grep "^Arrivals" $(MEM)/arrivals.log | sed "s/^Arrivals/Arrivals 1.7/"
 
 # POWER BREAKDOWN
-# Power by kind, SRAM, clock gate and unit from the measurement's folder, since the sign-off leaves power open.
-MEM_SIGNOFF ?= build/signoff-mem-measure
+# Power by kind, SRAM, clock gate and unit from the sign-off's own folder (release 1.7.1: the locked limits of 1.7 name
+# only the macros that 1.7 has, and the sign-off's power check gives the figure).
+MEM_SIGNOFF ?= build/signoff/$(TOP)_1100_mem
 
 .PHONY: mem-breakdown
 mem-breakdown:
@@ -192,25 +193,6 @@ $(MEM_FROZEN_START): $(AREA_BUILD)/spare/final.def mem/frozen_start.py
 	@mkdir -p $(@D)
 	@python3 mem/frozen_start.py $< fakeram_256x64 $@
 
-# POWER AND IR MEASUREMENT
-# The locked limits of 1.7 keep the fixed power of fakeram_256x64 from those of 1.6, and the sign-off's power and IR
-# checks stop on a macro that the layout lacks. These figures come from the same checks run on a configuration whose
-# limits are the locked ones without that line: a measurement beside the sign-off, which stays open on those checks.
-MEM_MEASURE := $(MEM)/measure
-
-.PHONY: mem-power-measure
-mem-power-measure: $(MEM)/design.json
-	@mkdir -p $(MEM_MEASURE)
-	@grep -v "^macro_mw\.fakeram_256x64 = " signoff/$(TOP)_1100_mem.limits.toml > $(MEM_MEASURE)/measure.limits.toml
-	@test $$(($$(wc -l < signoff/$(TOP)_1100_mem.limits.toml) - $$(wc -l < $(MEM_MEASURE)/measure.limits.toml))) -eq 1 \
-	  || { echo "FAIL: the locked limits hold no single fakeram_256x64 line to leave out"; exit 1; }
-	@sed -e 's#^include = .*#include = "$(MEM_MEASURE)/measure.limits.toml"#' -e '/^\[frozen\]/,$$d' \
-	  signoff/$(TOP)_1100_mem.toml > $(MEM_MEASURE)/measure.toml
-	signoff run $(MEM_MEASURE)/measure.toml --only power,ir --out build/signoff-mem-measure
-	@python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
-	  print(" ".join(f"{name}={figures[name]:.3f}" for name in sys.argv[2:]))' build/signoff-mem-measure/report.json \
-	  power_mw clock_power_mw sequential_power_mw combinational_power_mw macro_power_mw leakage_power_mw ir_drop_pct ir_drop_mv
-
 # SIGN-OFF AND HAND-OFF
 # The sign-off command takes no --record under the release bars: the rows of runs/signoff.csv are renewed here.
 .PHONY: mem-record mem-handoff
@@ -218,8 +200,8 @@ mem-record: mem-layout $(MEM_FROZEN_START)
 	signoff run signoff/$(TOP)_1100_mem.toml --record
 
 # From an empty build folder: the 1.6 layout, against which ports, pins, pin order and outline are frozen, and the 1.7
-# layout with its spares, side by side; the sign-off under the release bars; the margins and arrivals, the power and IR
-# measurement and its breakdown, every own check with the spare report and the SRAM gate test, and the views with
+# layout with its spares, side by side; the sign-off under the release bars; the margins and arrivals, the power
+# breakdown from the sign-off's figures, every own check with the spare report and the SRAM gate test, and the views with
 # their checks.
 mem-handoff:
 	@rm -rf $(BUILD) $(FRAMING) $(GRADE) $(STOP) $(POWER) $(AREA) $(MEM)
@@ -233,7 +215,7 @@ mem-handoff:
 	@failed=0; \
 	echo "== signoff run --release"; \
 	signoff run signoff/$(TOP)_1100_mem.toml --release || { failed=$$((failed + 1)); echo "FAILED signoff run"; }; \
-	for step in mem-margins mem-power-measure mem-breakdown mem-checks mem-views; do \
+	for step in mem-margins mem-breakdown mem-checks mem-views; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAILED $$step"; }; \
 	done; \
