@@ -58,6 +58,7 @@ rxeq_1100_mem,exceptions,26
 rxeq_1100_mem,hold_slack_ns,0.006553
 rxeq_1100_mem,max_delays_ns,1.909
 rxeq_1100_mem,period_ns,0.909
+rxeq_1100_mem,power_mw,37.4206
 rxeq_1100_mem,setup_slack_ns,0.025673
 rxeq_1100_mem,synth_cells,40021
 rxeq_1100_mem,timed_endpoints,29060
