@@ -253,3 +253,22 @@ mem-read-write-run:
 	@n=$$(grep -c "^ReadWrite" $(MEM)/read_write_$(MEM_RW_RELEASE).log); test $$n -eq 5 \
 	  || { echo "FAIL: $$n of 5 banks reported for $(MEM_RW_RELEASE)"; exit 1; }
 	@grep "^ReadWrite" $(MEM)/read_write_$(MEM_RW_RELEASE).log | sed "s/^ReadWrite/ReadWrite $(MEM_RW_RELEASE)/"
+
+# TRACES (RELEASE 1.7.1)
+# The kernel store's read to its own write and the SRAM gates' enables, pin by pin with the clock paths expanded, on
+# the 1.6 and 1.7 layouts at the slow corner: the flow's timer, the sign-off's own database, libraries and parasitics
+# (from the folders of the last full sign-off of each, build/signoff/rxeq_1100_area and rxeq_1100_mem), and the flow's
+# libraries on the sign-off's parasitics. mem/trace.py sums each path by part.
+MEM_TRACE := $(MEM)/trace
+MEM_TRACE_PAIR ?= rd_out[144] wd_in[147]
+
+.PHONY: mem-trace
+mem-trace: $(MEM)/design.json
+	@PLACE_ROUTE="$(PLACE_ROUTE)" PLATFORM_DIR=$(PLATFORM_DIR) TRACE_OUT=$(MEM_TRACE) \
+	  FLOW_LIBS_16="$(call corner_libs,SS)" \
+	  FLOW_LIBS_17="$(filter-out $(MACRO_LIBS),$(call corner_libs,SS)) $(foreach macro,$(MEM_MACROS),$(NLDM)/$(macro).lib)" \
+	  ODB_16=$(AREA_RESULTS)/spares/6_final.odb ODB_17=$(MEM_LAYOUT_ODB) \
+	  SDC_16=$(RXEQ_HOME)/$(AREA_SRC)/constraints/func.sdc SDC_17=$(RXEQ_HOME)/$(MEM_SRC)/constraints/func.sdc \
+	  SIGNOFF_16=build/signoff/$(TOP)_1100_area SIGNOFF_17=build/signoff/$(TOP)_1100_mem \
+	  TRACE_START="$(word 1,$(MEM_TRACE_PAIR))" TRACE_END="$(word 2,$(MEM_TRACE_PAIR))" bash mem/trace.sh
+	@python3 mem/trace.py $(MEM_TRACE)
