@@ -195,6 +195,10 @@ include $(wildcard area/area.mk)
 # The copies of the sources that releases 1.2 to 1.6 make hold no mem folder, so their Makefiles skip it.
 include $(wildcard mem/mem.mk)
 
+# RELEASE 1.8
+# The copies of the sources that releases 1.2 to 1.7 make hold no speed folder, so their Makefiles skip it.
+include $(wildcard speed/speed.mk)
+
 # SIGN-OFF
 # Every stage is rebuilt from an empty build folder, then the sign-off command and the project's own checks run on the
 # routed layout. Every step runs even after a failure, and the last line counts them.
