@@ -490,18 +490,19 @@ Instance                              Macro            Place (um)              O
 ``u_adapt.u_grad1.u_ram``             fakeram7_64x28   (65.330, 11.424)        N
 ====================================  ===============  ======================  =============
 
-What changes for the top, against 1.6 (mem-record run; power and IR from the measurement beside it, since the sign-off
-leaves them open):
+What changes for the top, against 1.6 (mem-record run; power and IR from the sign-off of release 1.7.1, the same layout
+on the mended limits):
 
 =========================================  ====================  ====================  ===============================
 Figure                                     1.6                   1.7                   Source
 =========================================  ====================  ====================  ===============================
 Macros                                     7 (four 256x64)       11 (eight 128x64)     layout
-Power of a slice on the workload           35.20 mW              37.42 mW              power check (estimates; 1.7 on
-                                                                                       ``make mem-power-measure``)
+Power of a slice on the workload           35.20 mW              37.42 mW              power check (estimates; 1.7 from
+                                                                                       the 1.7.1 sign-off)
 Of which fixed SRAM power                  23.10 mW              25.50 mW              the specification's figures
 Power of the chip's 64 slices              2.25 W                2.39 W                64 times the above
-Static IR drop (VDD, VSS)                  0.94%, 0.58%          1.04%, 0.68%          IR check (1.7 as above)
+Static IR drop (VDD, VSS)                  0.94%, 0.58%          1.04%, 0.68%          IR check (1.7 from the 1.7.1
+                                                                                       sign-off)
 Mean clk_core port register arrival, SS    227.8 ps              222.9 ps              sign-off clock check
 Same at TT and FF                          164.3 ps, 128.9 ps    160.9 ps, 126.4 ps    sign-off clock check
 Mean clk_reg port register arrival, SS     64.1 ps               60.5 ps               sign-off clock check

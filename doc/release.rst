@@ -614,3 +614,41 @@ Open items and what is not checked
 * As for 1.6: V3's arrival wording, the SRAM gate test's logic-only judgement, the mutants on the SE pins set aside by
   the sign-off, the RTL compare points that rest on random simulation, the SRAMs' typical-only timing and power, and any
   use of the views by a top.
+
+Release 1.7.1
+=============
+
+Release 1.7.1 is the 1.7 layout, unchanged, signed off. The locked limits of 1.7 were mended: they hold the fixed
+powers of fakeram7_128x64, fakeram7_64x256 and fakeram7_64x28 alone, without the fakeram_256x64 line that stopped the
+power check. The RTL, scripts, settings and layout of 1.7 stay, and a clean clone rebuilds the same DEF and netlist
+(``f96c8c12a7b937fb``, ``17a4a0ec16e2bdd7``).
+
+==========================================  ==========================================================================
+Figure                                      1.7.1 (mem-signoff, release run at ``7179eb4``)
+==========================================  ==========================================================================
+Sign-off                                    SIGNOFF PASS under the release bars, 30 checks (record among them)
+Power on the bench's workload at 909 ps     37.42 mW (sign-off's power check; goal at most 38.0 mW), 1.44 mW leakage
+Static IR drop                              VDD 1.04%, VSS 0.68% (sign-off's IR check)
+Every other figure                          that of 1.7 (same layout)
+==========================================  ==========================================================================
+
+The power and IR figures equal those measured beside the 1.7 sign-off. The pending rows of 1.7 and the stand-in
+measurement (``make mem-power-measure``) are gone, and the breakdown reads the sign-off's folder again.
+
+Two traces on this layout (``make mem-trace``, ``runs/mem-signoff.rst``):
+
+* The snapshot halves' SRAM gate enable (+50.1 ps against +176.2 ps for the same bank in 1.6 and +169.3 ps for 1.6's
+  worst SRAM gate) loses 81 ps to the split's half select and AND behind a chip enable with fanouts of 8 and 7, 52 ps
+  to hold buffers that the repair put on the launching counter's output, and 22 ps to the gate's long clock wire.
+* The flow's timer and the sign-off ranked the kernel store's read-to-write path between 1.6 and 1.7 the other way
+  round only because 1.7's read and write table was timed without wires. With extracted wires the flow's timer ranks
+  them as the sign-off does (1.7 +20.2, 1.6 +31.7 ps, against +25.2 and +33.7 ps in the sign-off); the libraries give
+  the same slack on this path, and the parasitics all of the difference.
+
+Open items
+----------
+
+* 1.7's read and write table (``make mem-read-write``) stays a table without wires; the traces replace its kernel store
+  rows.
+* As for 1.7: the thinnest enable margin at the snapshot halves' gates, FF hold of +6.6 ps at a scan input, spare group
+  04 at 2.4 um, V3's arrival wording, 50 DRC windows outside the notch not seen drawn, and the items carried from 1.6.

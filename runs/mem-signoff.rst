@@ -258,3 +258,163 @@ Not checked
   SE pins, which the sign-off sets aside; the SRAM gate test judges that pin on the netlist, without timing.
 * Why the flow's timer and the sign-off rank the kernel store's read-to-write path between 1.6 and 1.7 the other way
   round.
+
+Release 1.7.1: the 1.7 layout on its mended limits
+==================================================
+
+The locked limits of 1.7 now hold the fixed powers of fakeram7_128x64, fakeram7_64x256 and fakeram7_64x28 alone; the
+fakeram_256x64 line that stopped the power check is gone. Nothing of the design changed: the 1.7 RTL, scripts and
+settings stay, the three pending rows of ``rxeq_1100_mem`` and the stand-in measurement (``make mem-power-measure``) are
+taken out, and the power breakdown reads the sign-off's own folder again.
+
+Record run (1.7.1)
+------------------
+
+``make mem-record`` in the working tree at ``a92c1e5`` with the mended limits (``d6b831a``), on the 1.7 layout of the
+build folder (DEF ``f96c8c12a7b937fb``, netlist ``17a4a0ec16e2bdd7``: no stage was redone). The sign-off took 15
+minutes::
+
+  PASS  frozen       4 of 4 items passed, 279 s
+  PASS  lvs          7 of 7 items passed, 410 s
+  PASS  routing      6 of 6 items passed, 499 s
+  PASS  clocks       16 of 16 items passed, 540 s
+  PASS  gatesim      24 of 24 items passed, 546 s
+  PASS  drc          3 of 3 items passed, 683 s
+  PASS  power        4 of 4 items passed, 694 s
+  PASS  mutants      2 of 2 items passed, 699 s
+  PASS  ir           2 of 2 items passed, 764 s
+  PASS  rtl          7 of 7 items passed, 876 s
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  figures: ... power_mw=37.421 period_ns=0.909 setup_slack_ns=0.025673 hold_slack_ns=0.006553 ...
+  SIGNOFF PASS rxeq_1100_mem: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The run record gains the row ``rxeq_1100_mem,power_mw,37.4206`` (``7179eb4``); the other 15 figures are those of
+1.7's record. Power and IR from the sign-off's own checks::
+
+  power_mw=37.421 clock_power_mw=1.491 sequential_power_mw=3.252 combinational_power_mw=4.450 macro_power_mw=28.228
+  leakage_power_mw=1.442 ir_drop_pct=1.043 ir_drop_mv=7.302
+  drop/VDD 1.0431 % (at most 3), 7.3 mV at u_hist.u_hist1.u_ram_high (171.784, 11.904)
+  drop/VSS 0.68129 % (at most 3), 4.77 mV at u_capture.u_snap0.u_ram_low (9.44, 114.096)
+
+These are the figures of the earlier measurement on limits without the fakeram_256x64 line (37.421 mW, 1.043% and
+0.681%), to the last digit: that line was the only difference, and the power goal of 38.0 mW passes with 0.58 mW left.
+
+Release run (1.7.1)
+-------------------
+
+``make mem-handoff`` in a clean clone at ``7179eb4`` (the record's rows committed), from an empty build folder: the
+1.6 and 1.7 layouts side by side, ``signoff run signoff/rxeq_1100_mem.toml --release``, the margins and arrivals, the
+power breakdown from the sign-off's folder, every own check and the views with their checks. It took 33 minutes::
+
+  PASS  frozen       4 of 4 items passed, 365 s
+  PASS  lvs          7 of 7 items passed, 522 s
+  PASS  clocks       16 of 16 items passed, 758 s
+  PASS  routing      6 of 6 items passed, 792 s
+  PASS  gatesim      24 of 24 items passed, 795 s
+  PASS  power        4 of 4 items passed, 885 s
+  PASS  drc          3 of 3 items passed, 930 s
+  PASS  mutants      2 of 2 items passed, 961 s
+  PASS  ir           2 of 2 items passed, 964 s
+  PASS  rtl          7 of 7 items passed, 1009 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS rxeq_1100_mem: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The hand-off's last line was ``0 failed``: the margins (those of 1.7, above), the breakdown (37.421 mW, 1.442 mW of it
+leakage), ``mem-checks`` and ``mem-views``. The clone's 1.7 DEF and netlist are byte-identical to 1.7's
+(``f96c8c12a7b937fb``, ``17a4a0ec16e2bdd7``), and its 1.6 DEF to 1.6's (``4754fc267411bda1``).
+
+Trace: the snapshot halves' SRAM gate enable
+--------------------------------------------
+
+``make mem-trace`` (``mem/trace.sh``, ``mem/trace.tcl``, ``mem/trace.py``) reports each SRAM gate's enable at its own
+gate pin by pin, with the clock paths expanded, at SS on the 1.6 and 1.7 layouts. In the flow's timer with extracted
+wires it gives the trunk report's figures exactly: +50.1 ps at ``u_capture.u_snap0.u_gate_low`` in 1.7 and +169.3 ps at
+``u_hist.u_hist1.u_gate`` in 1.6. The worst 1.7 enable and the same bank's enable in 1.6 (+176.2 ps at
+``u_capture.u_snap0.u_gate``), by part (ps):
+
+=====================================  ======================================  ======================================  =======
+Part                                   1.6, ``u_snap0.u_gate``                 1.7, ``u_snap0.u_gate_low``             1.7-1.6
+=====================================  ======================================  ======================================  =======
+Launching register                     ``u_adapt.read_count[7]``               ``u_adapt.read_count[2]``
+Its clock arrival (adaptation region)  250.4                                   241.0                                   +9.4
+Clock to output (SDFHx1, QN)           114.8 (fanout 6, 4.2 fF)                89.9 (fanout 2, 1.4 fF)                 +24.9
+Hold buffers on the path               61.3 (one BUFx4 after QN)               113.4 (two BUFx2 after QN, one before   -52.1
+                                                                               the half's AND)
+Logic                                  375.0 in 10 cells: read address         456.2 in 12 cells: the same compare     -81.2
+                                       compare, arbitration (OR5, AND4,        and arbitration (AO32, OA33, OR5),
+                                       AND2) and the chip enable (AO21)        the chip enable (OAI21, OR2 with
+                                                                               fanout 8, INV, AND2 with fanout 7),
+                                                                               the half select (OA332) and the
+                                                                               half's AND (AND2)
+Wires                                  3.3                                     8.6                                     -5.3
+Enable arrival                         804.8                                   909.1                                   -104.3
+Gate's clock arrival, less one period  149.9 (CLK wire 5.3, slew 35 ps)        134.4 (CLK wire 19.3, slew 70 ps: the   -15.5
+                                                                               gate stands 19.4 um from its leaf
+                                                                               buffer)
+Uncertainty                            -30.0                                   -30.0
+Gating setup (ICGx5 ENA)               -47.9                                   -54.1 (the slower clock slew)           -6.2
+Slack                                  +176.2                                  +50.1                                   -126.1
+=====================================  ======================================  ======================================  =======
+
+Of the 126 ps lost, the split adds 81 ps of logic (the half select and the half's AND behind a chip enable with
+fanouts of 8 and 7, since the enable now feeds two gates and the two halves' chip enables), the hold buffers 52 ps, and
+the gate's place 22 ps (its clock arrives 15.5 ps earlier over a 19 um wire with a 70 ps slew, which also lengthens its
+setup by 6 ps); a faster launch (lighter load) and an earlier launching clock give back 34 ps. The hold buffers sit
+where the repair put them for the shorter paths that share these nets: two right after the counter's output, so that
+every load of the counter waits for them, and one ahead of the half's AND. The snapshot bank 1 halves (+72.8 and
++75.5 ps) and bank 0's high half (+63.4 ps) take the same logic with fewer hold buffers (68.0 ps). The histogram halves
+(+141.7 ps at worst) start at the register window's ``u_regs.win_hist_req`` and the kernel store's gate (+133.0 ps) at
+its copy counter.
+
+For the next grade: at 833 ps every one of these enables loses 76 ps. Of the three parts, the hold buffers on the
+shared counter nets and the gate's long clock wire are placement and repair effects that can go without touching the
+function; the half select and its AND are the split's own logic.
+
+Trace: the kernel store's read to its own write in the two timers
+-----------------------------------------------------------------
+
+The same script times the kernel store's worst read-to-write path in four ways on each layout: the flow's timer with
+its own libraries and extracted wires, the same without any wires, the flow's libraries on the sign-off's parasitics,
+and the sign-off's libraries and parasitics (the last reproduces the sign-off's slack within 0.5 ps)::
+
+  run                    launch   c2q   cells (n)    hold  wires  arrive capture  unc   crpr  setup  slack
+  1.6 flow, no wires      208.5  239.8  516.5 (15)  113.5    0.0   964.8   171.1  -30.0  37.3  -50.0  +72.7
+  1.6 flow, extracted     251.4  239.8  550.1 (13)   99.5    7.0  1048.4   209.3  -30.0  41.8  -50.0  +31.7
+  1.6 flow libs, s/o RC   252.2  239.8  546.8 (13)   98.7    8.3  1047.1   210.0  -30.0  41.9  -50.0  +33.7
+  1.6 sign-off            252.2  239.8  546.8 (13)   98.7    8.3  1047.1   210.0  -30.0  41.9  -50.0  +33.7
+  1.7 flow, no wires      193.8  239.8  491.6 (13)   78.0    0.0   925.3   159.2  -30.0  34.7  -50.0  +97.6
+  1.7 flow, extracted     242.9  239.8  543.7 (12)   83.9   25.0  1051.4   202.5  -30.0  40.1  -50.0  +20.2
+  1.7 flow libs, s/o RC   242.7  239.8  537.7 (12)   82.9   26.0  1046.2   202.4  -30.0  40.0  -50.0  +25.2
+  1.7 sign-off            242.7  239.8  537.7 (12)   82.9   26.0  1046.2   202.4  -30.0  40.0  -50.0  +25.2
+
+The figures of 1.7's read and write table (+72.7 and +97.6 ps) are those of the first rows: ``mem/read_write.tcl``
+extracts the wires but never writes and reads them back, and the timer then sees no wires at all (it says so: "Timing
+and power see no wires until write_spef and read_spef bring them this extraction", and "the design is placed, but its
+wires have no parasitics"). Without wires the clock tree arrives about 45 ps earlier and the path has no wire delay,
+and what is left between the releases is their hold buffers: 113.5 ps on 1.6's worst path against 78.0 on 1.7's. With
+the wires, the flow's timer ranks the releases as the sign-off does (1.7 +20.2 against 1.6 +31.7 ps), 5 ps under the
+sign-off; the flow's libraries on the sign-off's parasitics give the sign-off's slack exactly, so on this path the
+libraries differ in nothing and the parasitics are all of the difference.
+
+By part, the sign-off's 1.7 path is 8.5 ps worse than 1.6's: its wires take 17.7 ps more (26.0 against 8.3 ps), its
+cells 9.1 ps less (one cell fewer, 15.8 ps less in hold buffers), and the clock is even (launch 9.5 ps earlier, capture
+7.6 ps earlier, 1.9 ps less reconvergence credit). Hold buffers stand on this path in both releases (83 and 99 ps), the
+last of them ahead of the write data pin: the repair's buffers for the shorter paths into the same pins lie on the
+read-to-write path too. Where the extra wire of 1.7 runs was not traced net by net.
+
+The read and write table of release 1.7 above is therefore a table without wires; its ranking and its slacks do not
+stand. ``mem/read_write.tcl`` stays as it is with release 1.7's scripts; the kernel store's rows above replace it for
+this path, and the next grade's table reads the wires back.
+
+Carried from 1.7
+----------------
+
+These stand as in 1.7 and were not worked in 1.7.1:
+
+* DRC: 50 of the die's windows outside the notch, most of them over SRAMs, were never seen drawn
+  (``runs/mem-drc.rst``).
+* Spare group 04 stands 2.4 um from its point in the dense adaptation rows, under the 3 um move limit of 1.7.
+* V3's arrival wording stays open from 1.5: the 1.7 tree arrives earlier than 1.6's except at the decision output
+  registers, 2.5 ps later.

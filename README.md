@@ -24,6 +24,7 @@ edge of the corner region, histogram banks in the east leg, the notch (ADC back 
 | 1.5, power recovery of the 1100 MHz grade, all layers | 8880dd8 (tag `v1.5` where tags are kept) | power-record (layout of 434dc30); power-signoff: `make power-handoff` at 1597e47 | signed off: SIGNOFF PASS under the release bars (30 passed), 34.87 mW against a goal of 38.0 mW, every own check and view check passing; the review's V3 arrival wording is open (State) |
 | 1.6, area recovery: the 1.5 design in an L of 22,899.5 um2 | 9d487ef (tag `v1.6` where tags are kept) | area-record (layout of a831b32); area-signoff: `make area-handoff` at d3ba1fb | signed off: SIGNOFF PASS under the release bars (30 passed), die 22,899.5 um2 against a goal of at most 22,900 um2, start utilization 65.14% (at least 65%), 35.20 mW, every own check and view check passing; V3's arrival wording stays open (State) |
 | 1.7, memories of one generator: the 1.6 slice with fakeram7_128x64 halves in the 1.6 slot | 038d157 (tag `v1.7` where tags are kept) | mem-record (layout of 2362baa); mem-signoff: `make mem-handoff` at 29951f8 | not signed off: power, IR and the power goal stay open (SIGNOFF OPEN in the record; SIGNOFF FAIL under the release bars on those three alone, 27 checks passing) because the locked limits keep a fixed power for fakeram_256x64, which 1.7 does not have; measured beside the sign-off, 37.42 mW against a goal of 38.0 mW and IR 1.04%; every own check and view check passing (State) |
+| 1.7.1, the 1.7 layout on its mended limits | RELEASE171 | mem-record (1.7.1, at a92c1e5 on the 1.7 layout); mem-signoff (1.7.1): `make mem-handoff` at 7179eb4 | signed off: SIGNOFF PASS under the release bars (30 passed), 37.42 mW against a goal of 38.0 mW and IR 1.04% from the sign-off's own checks, every own check and view check passing; the layout, DEF and netlist of 1.7, byte for byte |
 
 Release 1.1 is an ECO on the 1.0 layout. Its RTL, constraint, model and bench changes are patches in `eco/framing/`, applied
 to a copy of the sources. The RTL, bench, model, vectors, constraints and flow scripts of release 1.0 are unchanged since
@@ -114,7 +115,7 @@ of the smaller L.
 | Full scan | every flop in a chain | 6,747 of 6,747 flops in 8 chains; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; the 70 spare flops stay outside the chains by design | 6,767 of 6,767; no spare flop used | 6,767 of 6,767; shift simulation passes; the 70 spare flops stay outside the chains | 6,767 of 6,767; shift simulation passes; the 58 spare flops stay outside the chains | 6,774 of 6,774; shift simulation passes; the 62 spare flops stay outside the chains |
 | SLVT share of cells | <= 25% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% |
 | Starting utilization | 54% | 54.0% of the L-shaped core, outline frozen at 197.64 x 131.76 um | 54.1% (patched netlist), same outline | 54.4% (synthesis with the area goal), same outline | 54.4% (the 1.2 netlist), same outline | 54.4% (the 1.2 netlist), same outline | 54.4% (the 1.5 netlist), same outline | 65.14% of the smaller L (at least 65%, the one target 1.6 sets anew), outline 181.224 x 126.36 um | 65.80% of the 1.6 L (at least 65%), outline of 1.6 |
-| Static IR drop per rail, fed at the M9 supply pins | <= 3% | VDD 0.89%, VSS 0.90% | VDD 0.89%, VSS 0.90% | VDD 0.97%, VSS 0.98% (SRAM power scaled to 1.1 GHz) | VDD 0.97%, VSS 0.98% | VDD 0.97%, VSS 0.98% | VDD 0.79%, VSS 0.79% | VDD 0.94%, VSS 0.58% | VDD 1.04%, VSS 0.68% (measured beside the sign-off, whose IR item is open) |
+| Static IR drop per rail, fed at the M9 supply pins | <= 3% | VDD 0.89%, VSS 0.90% | VDD 0.89%, VSS 0.90% | VDD 0.97%, VSS 0.98% (SRAM power scaled to 1.1 GHz) | VDD 0.97%, VSS 0.98% | VDD 0.97%, VSS 0.98% | VDD 0.79%, VSS 0.79% | VDD 0.94%, VSS 0.58% | VDD 1.04%, VSS 0.68% (1.7.1 sign-off; measured beside the 1.7 sign-off before) |
 | DRC, LVS, routing | clean | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's; every changed-wire window drawn | pass, no marker beyond a stock block's; seeded draws in `runs/power-drc.rst` | pass, no marker beyond a stock block's; seeded draws in `runs/area-drc.rst` | pass, no marker beyond a stock block's; seeded draws in `runs/mem-drc.rst` |
 | Size | about 50,000 cells (estimate) | 44,178 placed (38,913 synthesized) at QUAD_TERMS = 4, the nearest of 2 to 4 | 44,334 placed | 45,084 placed (39,967 synthesized) | 45,924 placed: 45,084 of 1.2 and 840 spare cells | 45,924 placed, the cells of 1.3; 9 spares in use | 46,176 placed: 45,336 and 840 spare cells (39,898 synthesized) | 47,231 placed: 46,535 and 696 spare cells (39,898 synthesized, the 1.5 netlist) | 47,578 placed: 46,834 and 744 spare cells (40,021 synthesized) |
 
@@ -181,7 +182,7 @@ The 1.7 derivative's own targets, goals in `signoff/rxeq_1100_mem.toml` and the 
 
 | Target | Limit | Measured |
 |---|---|---|
-| Power on the bench's workload at 909 ps (estimate) | <= 38.0 mW | 37.42 mW measured beside the sign-off (38.18 mW by the stage estimate of the first 1.7 layout); open in the sign-off, see State |
+| Power on the bench's workload at 909 ps (estimate) | <= 38.0 mW | 37.42 mW (sign-off power check of 1.7.1 on the 1.7 layout; the same figure measured beside the 1.7 sign-off; 38.18 mW by the stage estimate of the first 1.7 layout) |
 | Function | that of 1.6 in every cycle | lockstep comparison: 0 mismatches at the ports, the banks' read data and the SRAMs on the bench's 12 runs and 2 random seeds of 4 million cycles; fails on a select that loads on every edge (`runs/mem-lockstep.rst`) |
 | Ports, pins, pin order, outline against 1.6 | unchanged | frozen check passes (ports, pins, pin order, outline) |
 | Histogram halves (X1) | side by side, clear of the output registers, 15 um of rows above | side by side from x 101.708 um, keep-out 4.95 um clear of the output registers' region, 35.37 um of rows above; floorplan check passes and fails its bad copy with one half moved away |
@@ -284,12 +285,12 @@ Verilator, KLayout and the ASAP7 kit, and the synthesis, place-and-route, simula
 
 - `make mem-handoff`: release 1.7 from an empty build folder: the 1.6 layout (for the frozen table) beside the 1.7 flow
   in its copy (synthesis to the spare stage, `make mem-layout`), the sign-off under the release bars on
-  `signoff/rxeq_1100_mem.toml`, the margins and arrivals (`make mem-margins`), the power and IR measurement on the
-  locked limits without their fakeram_256x64 line (`make mem-power-measure`) and its breakdown (`make mem-breakdown`),
-  every own check with the spare report and the 1.7 checks (`make mem-checks`: the outline, the floorplan check's bad
+  `signoff/rxeq_1100_mem.toml`, the margins and arrivals (`make mem-margins`), the power breakdown from the sign-off's
+  folder (`make mem-breakdown`), every own check with the spare report and the 1.7 checks (`make mem-checks`: the outline, the floorplan check's bad
   copy, the SRAM gate test over eleven SRAMs and its tied copy among them), and the views with their checks (`make
-  mem-views`). It took 48 minutes on this machine beside CI (mem-signoff run). `make mem-record` renews the 1.7
-  record; `make mem-read-write` gives every bank's read and
+  mem-views`). It took 33 minutes on this machine (mem-signoff run of 1.7.1). `make mem-record` renews the 1.7
+  record; `make mem-trace` traces the kernel store's read to its write and every SRAM gate's enable on the 1.6 and 1.7
+  layouts in the flow's timer and on the sign-off's parasitics; `make mem-read-write` gives every bank's read and
   write slack on the 1.6 and 1.7 layouts; `make mem-lockstep` and `make mem-lockstep-bad` run the lockstep comparison
   with 1.6 and its fault cases. Any target of the 1.7 flow runs as `make mem-TARGET` (for example `make mem-place`).
 
@@ -318,7 +319,8 @@ Figures in this README come from the runs it names: 1.0 from signoff-closure (co
 29657f8), 1.5 from power-breakdown, power-tree, power-record, power-signoff, power-lockstep and power-drc (the layout of
 434dc30 and the release run at 1597e47), 1.6 from area-layout, area-record, area-signoff and area-drc (the layout of
 a831b32 and the release run at d3ba1fb), 1.7 from mem-layout, mem-power, mem-lockstep, mem-record, mem-signoff and
-mem-drc (the layout of 2362baa and the release run at 29951f8). `doc/release.rst` describes the eight releases. RTL was frozen at commit 5723790 and
+mem-drc (the layout of 2362baa and the release run at 29951f8), 1.7.1 from the 1.7.1 record and release runs in
+mem-signoff (a92c1e5 and 7179eb4). `doc/release.rst` describes the nine releases. RTL was frozen at commit 5723790 and
 changed once after that, at 2086ec0, for the hand-off review's full-scan finding (`doc/design_review.rst`, H1). Release 1.1
 changes RTL only through the patch `eco/framing/rtl.patch`, releases 1.2 and 1.3 not at all, release 1.4 only through
 `eco/stop/rtl.patch`, for the plan's release 1.4 section and the design review's rows U1 to U3, and release 1.5 only
@@ -338,6 +340,18 @@ stand in for them (`make mem-power-measure`): 37.42 mW against the goal of 38.0 
 estimate of the same layout repeats, and IR 1.04% (VDD) and 0.68% (VSS). Every own check and view check of 1.7 passed
 in the release run. A first release run at 6ac35a8 failed one further step, the power breakdown, which read the
 sign-off's missing power figure; the hand-off now measures first and reads the measurement (29951f8).
+
+Release 1.7.1 is that layout signed off. The locked limits of 1.7 now name only the macros that 1.7 has, so the
+pending rows and the stand-in measurement are gone. The record run (`make mem-record` at a92c1e5, on the 1.7 layout of
+the build folder) gave SIGNOFF PASS with 29 checks and wrote the power row into `runs/signoff.csv` (7179eb4), and the
+release run (`make mem-handoff` in a clean clone at 7179eb4) gave SIGNOFF PASS under the release bars, 30 checks, with
+every own check and view check passing: 37.42 mW and IR 1.04% (VDD) and 0.68% (VSS) from the sign-off's own checks,
+the figures measured beside the 1.7 sign-off. The clone's 1.7 DEF and netlist are byte-identical to 1.7's. Two traces on
+this layout (`make mem-trace`, `runs/mem-signoff.rst`) take apart the snapshot halves' thin SRAM gate enable margin
+(+50.1 ps: the split's half select and AND, hold buffers on the launching counter's output, and the gate's long clock
+wire) and show that 1.7's read and write table was timed without wires, which alone made the flow's timer rank the
+kernel store's read-to-write path between 1.6 and 1.7 the other way round from the sign-off; with extracted wires the
+two agree (1.7 +20.2 ps in the flow's timer, +25.2 ps in the sign-off). That table's figures do not stand.
 
 Since 1.6, the Makefile includes `mem/mem.mk`, CI runs the 1.7 steps in two more groups, one group for every two
 cores, and the 1.6 sign-off record's Not checked list gives the 1.6 die's DRC windows; no file of 1.0 to 1.6 changed.
