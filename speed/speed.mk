@@ -58,3 +58,178 @@ speed-classes: $(SPEED)/design.json
 	  || { tail -20 $(SPEED_CLASSES)/$(SPEED_VARIANT)_$(SPEED_STAGE).log; exit 1; }
 	@grep -h "^Classes\|^Class \|^ *[-+][0-9]" $(SPEED_CLASSES)/$(SPEED_VARIANT)_$(SPEED_STAGE).log
 include speed/lockstep.mk
+
+# The targets below run in a make of the main tree whose macro list, and with it the views, timing libraries and
+# layout settings, are those of 1.7 and 1.8.
+SPEED_TOP_MAKE := $(MAKE) --no-print-directory MACROS="$(MEM_MACROS)"
+
+# OUTLINE
+# The 1.7 outline script on the 1.8 netlist: the slot of 1.7 (that of 1.6), the die within its goal, a start
+# utilization of the L of 65% or more and the rows above the histogram halves.
+.PHONY: speed-outline
+speed-outline: $(SPEED)/design.json
+	@$(SPEED_MAKE) synth
+	@mkdir -p $(SPEED)
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MEM_MACROS)" FLOW_CONFIG=$(SPEED_SRC)/flow/config.mk \
+	  LIMITS=signoff/$(TOP)_1200.limits.toml SYNTH_NETLIST=$(SPEED_BUILD)/synth/$(TOP).v \
+	  openroad -no_init -exit mem/outline.tcl > $(SPEED)/outline.log 2>&1; \
+	  status=$$?; grep -h "^Outline\|^FAIL" $(SPEED)/outline.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^Outline: the flow configuration holds" $(SPEED)/outline.log; then \
+	    grep -q "^FAIL" $(SPEED)/outline.log || echo "FAIL: the outline script stopped (see $(SPEED)/outline.log)"; exit 1; fi
+
+# LAYOUT WITH SPARE CELLS
+# As in 1.7, group 00 at the south-west corner and group 04 in the dense adaptation rows find free sites up to 2.3 um
+# from their points, so the stage's move limit is 3 um here; the run record names them.
+SPEED_SPARE_ARGS := SPARE_MOVE_LIMIT=3
+
+.PHONY: speed-layout
+speed-layout: $(SPEED)/design.json
+	@$(SPEED_MAKE) spare-final $(SPEED_SPARE_ARGS)
+
+# MARGINS
+# Worst setup and hold and hold from each scan input at the slow and the fast corner, one corner a session, then the
+# clock arrivals of the enable launchers, port registers and ungated flops at the slow corner.
+SPEED_LAYOUT_ODB := $(SPEED_RESULTS)/spares/6_final.odb
+
+.PHONY: speed-margins speed-margins-run
+speed-margins: $(SPEED)/design.json
+	@$(SPEED_TOP_MAKE) speed-margins-run
+
+speed-margins-run:
+	@test -f $(SPEED_LAYOUT_ODB) || { echo "FAIL: no 1.8 layout $(SPEED_LAYOUT_ODB)"; exit 1; }
+	@mkdir -p $(SPEED)
+	@for corner in SS FF; do \
+	  LAYOUT_ODB=$(SPEED_LAYOUT_ODB) CORNER=$${corner} CORNER_LIBS="$(call corner_libs,$${corner})" \
+	    RXEQ_SDC=$(RXEQ_HOME)/$(SPEED_SRC)/constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PLACE_ROUTE) -threads $(THREADS) -exit grade/margins.tcl > $(SPEED)/margins_$${corner}.log 2>&1 \
+	    || { tail -20 $(SPEED)/margins_$${corner}.log; exit 1; }; \
+	  grep -h "^Margins" $(SPEED)/margins_$${corner}.log; \
+	done
+	@LAYOUT_DEF=$(SPEED_BUILD)/spare/final.def LAYOUT_SPEF=$(SPEED_RESULTS)/spares/6_final_margins.spef \
+	  RXEQ_SDC=$(SPEED_SRC)/constraints/func.sdc $(POWER_ARRIVALS) > $(SPEED)/arrivals.log 2>&1 \
+	  || { tail -20 $(SPEED)/arrivals.log; exit 1; }
+	@grep "^Arrivals" $(SPEED)/arrivals.log | sed "s/^Arrivals/Arrivals 1.8/"
+
+# POWER BREAKDOWN
+# Power by kind, SRAM, clock gate and unit from the sign-off's own folder.
+SPEED_SIGNOFF ?= build/signoff/$(TOP)_1200
+
+.PHONY: speed-breakdown
+speed-breakdown:
+	@python3 power/breakdown.py $(SPEED_SIGNOFF) --limits signoff/$(TOP)_1200.limits.toml \
+	  --macro-lib $(NLDM)/fakeram7_128x64.lib --label "of $(notdir $(SPEED_SIGNOFF))"
+
+# OWN CHECKS
+# The own checks of release 1.3 on the 1.8 layout, run in the copy with the spare cells taken by name, the spare report
+# and the bad cases of the spare rules, the outline, the 1.7 floorplan check's bad copy on the 1.8 layout, and the SRAM
+# gates' test enable in shift with its bad copy, over eleven SRAMs. Every step runs even after a failure, and the last
+# line counts them.
+SPEED_CHECKS := $(MEM_CHECKS)
+SPEED_OWN_STEPS := speed-outline speed-check-floorplan-bad speed-sram-gate-test speed-sram-gate-test-bad
+
+.PHONY: speed-checks speed-check-floorplan-bad
+speed-checks: $(SPEED)/design.json
+	@failed=0; \
+	for step in $(SPEED_CHECKS); do \
+	  echo "== $$step"; \
+	  $(SPEED_MAKE) $$step $(MEM_FINAL_ARGS) || { failed=$$((failed + 1)); echo "FAILED $$step"; }; \
+	done; \
+	for step in $(SPARE_RULE_CHECKS); do \
+	  echo "== $$step"; \
+	  $(SPEED_TOP_MAKE) $$step SPEED_RULES=1 || { failed=$$((failed + 1)); echo "FAILED $$step"; }; \
+	done; \
+	for step in $(SPEED_OWN_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAILED $$step"; }; \
+	done; \
+	echo "$$failed failed"; \
+	test $$failed -eq 0
+
+# Gate-level simulation and chain tracing with the 1.8 copy's SRAM models.
+SPEED_OWN_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MACRO_NAMES="$(MEM_MACROS)" TOP=rxeq \
+  SIMULATOR=$(SIMULATOR) SIM_THREADS=$(OWN_THREADS) GATE_SIM=$(GATE_SIM) SPARE_PATTERN="spare_g*" SPARE_USED= \
+  SIM_MODELS="$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v $(wildcard $(SPEED_SRC)/tb/models/*.v)"
+
+# The rule checks of the spare stage read their layout from these settings in a make with the 1.8 macro list.
+ifeq ($(SPEED_RULES),1)
+OWN_ENV = $(SPEED_OWN_ENV)
+SPARE_DEF := $(SPEED_BUILD)/spare/final.def
+SPARE_NETLIST := $(SPEED_BUILD)/spare/final.v
+SPARE_REPORT := $(SPEED_BUILD)/spare/report
+SPARE_BAD := $(SPEED_BUILD)/spare/bad
+SPARE_GROUPS := $(SPEED_BUILD)/spare/groups.tcl
+SPARE_FLOORPLAN := LEGAL=1 FLOW_CONFIG=$(SPEED_SRC)/flow/config.mk SYNTH_NETLIST=$(SPEED_BUILD)/synth/$(TOP).v \
+  SPARE_PATTERN="spare_g*" SPARE_USED= $(LAYOUT_ENV) openroad -exit $(SPEED_SRC)/flow/check_floorplan.tcl
+endif
+
+# The 1.7 floorplan check's bad copy, made from the 1.8 layout: the upper half of the first histogram bank moved away
+# from its partner.
+speed-check-floorplan-bad: $(SPEED)/design.json
+	@$(SPEED_TOP_MAKE) mem-check-floorplan-bad-run MEM_CHECKED_DEF=$(SPEED_BUILD)/spare/final.def \
+	  MEM_BAD=$(SPEED)/floorplan_bad MEM_SRC=$(SPEED_SRC) MEM_BUILD=$(SPEED_BUILD)
+
+# SRAM CLOCK GATES
+SPEED_SRAM_GATE_RUN = $(SPEED_OWN_ENV) SIM_NETLIST=$(OWN_SCRIPTS)/sim_netlist.tcl SRAM_COUNT=11 bash area/sram_gate/sram_gate.sh
+SPEED_SRAM_GATE_ARGS = SRAM_GATE_NETLIST=$(SPEED_BUILD)/spare/final.v SRAM_GATE_OUT=$(SPEED_BUILD)/spare/sram_gate \
+  'SRAM_GATE_RUN=$$(SPEED_SRAM_GATE_RUN)'
+
+.PHONY: speed-sram-gate-test speed-sram-gate-test-bad
+speed-sram-gate-test: $(SPEED)/design.json
+	@$(MAKE) --no-print-directory area-sram-gate-test $(SPEED_SRAM_GATE_ARGS)
+
+speed-sram-gate-test-bad: $(SPEED)/design.json
+	@$(MAKE) --no-print-directory area-sram-gate-test-bad $(SPEED_SRAM_GATE_ARGS)
+
+# VIEWS
+# The views of release 1.0's scripts, made from the 1.8 layout in a views folder of its own; the timing models are
+# characterized on the copy's constraints, at 833 ps.
+.PHONY: speed-views
+speed-views: $(SPEED)/design.json
+	@$(SPEED_MAKE) -o build/$(TOP)/spare/final.gds views BUILD=build/$(TOP)/spare FLOW_WORK=$(CURDIR)/$(SPEED_BUILD)/flow \
+	  ROUTE_VARIANT=spares
+	@$(SPEED_MAKE) -o build/$(TOP)/spare/final.gds views-check-bad BUILD=build/$(TOP)/spare \
+	  FLOW_WORK=$(CURDIR)/$(SPEED_BUILD)/flow ROUTE_VARIANT=spares
+
+# SIGN-OFF AND HAND-OFF
+# The sign-off command takes no --record under the release bars: the rows of runs/signoff.csv are renewed here.
+.PHONY: speed-record speed-handoff
+speed-record: speed-layout mem-layout
+	signoff run signoff/$(TOP)_1200.toml --record
+
+# From an empty build folder: the 1.7 layout, against which ports, pins, pin order and outline are frozen, and the 1.8
+# layout with its spares, side by side; the sign-off under the release bars; the margins and arrivals, the power
+# breakdown from the sign-off's figures, the trunk report among every own check with the spare report and the SRAM
+# gate test, and the views with their checks.
+speed-handoff:
+	@rm -rf $(BUILD) $(FRAMING) $(GRADE) $(STOP) $(POWER) $(AREA) $(MEM) $(SPEED)
+	@mkdir -p build
+	@$(MAKE) --no-print-directory speed-src
+	@$(MEM_MAKE) spare-final $(MEM_SPARE_ARGS) > build/handoff_1.7.log 2>&1 & release=$$!; \
+	$(SPEED_MAKE) spare-final $(SPEED_SPARE_ARGS); layout=$$?; \
+	wait $$release || { tail -20 build/handoff_1.7.log; exit 1; }; \
+	test $$layout -eq 0
+	@failed=0; \
+	echo "== signoff run --release"; \
+	signoff run signoff/$(TOP)_1200.toml --release || { failed=$$((failed + 1)); echo "FAILED signoff run"; }; \
+	for step in speed-margins speed-breakdown speed-checks speed-views; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAILED $$step"; }; \
+	done; \
+	echo "$$failed failed"; \
+	test $$failed -eq 0
+
+# CONTINUOUS INTEGRATION
+# The 1.8 outline, its flow through global placement with the stage checks and the floorplan check, the equivalence of
+# that netlist with the RTL and the early sign-off on the placed layout; apart from them, the lock, design and bench
+# checks of the 1.8 configuration and the short lockstep comparison with 1.7 (a swap run among its bench runs).
+.PHONY: ci-speed ci-speed-bench
+ci-speed: $(SPEED)/design.json
+	@$(MAKE) --no-print-directory speed-outline
+	@$(SPEED_MAKE) gpl
+	@$(SPEED_MAKE) check-floorplan PLACED=build/$(TOP)/gpl.def
+	@$(SPEED_MAKE) equiv
+	signoff run signoff/$(TOP)_1200.toml --early $(SPEED_BUILD)/gpl.def --out build/signoff-ci-speed-early
+
+ci-speed-bench: $(SPEED)/design.json
+	signoff run signoff/$(TOP)_1200.toml --only lock,design,bench -j 4 --out build/signoff-ci-speed

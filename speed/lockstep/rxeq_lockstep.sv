@@ -293,8 +293,8 @@ module rxeq #(
     $display("LOCKSTEP output bits never seen at both levels: dec_data %0d of 16, dec_valid %0d, dec_start %0d, reg_ack %0d, reg_rdata %0d of 32, scan_out %0d of 8",
              untoggled(43, 16), untoggled(42, 1), untoggled(41, 1), untoggled(40, 1), untoggled(8, 32),
              untoggled(0, 8));
-    $display("LOCKSTEP %0d port mismatches (%0d with no unknown bit), %0d SRAM entry mismatches", mismatches,
-             known_mismatches, memory_mismatches);
+    $display("LOCKSTEP %0d of the mismatches below with no unknown bit on either side", known_mismatches);
+    $display("LOCKSTEP %0d port mismatches, %0d SRAM entry mismatches", mismatches, memory_mismatches);
     if (mismatches > 0 || memory_mismatches > 0)
       $error("LOCKSTEP FAIL: 1.7 and 1.8 differ");
     $display("LOCKSTEP compared %0d cycles of clk_core and %0d cycles of clk_reg", core_cycles, reg_cycles);
