@@ -141,7 +141,7 @@ model-test:
 # build/ci, and the groups side by side (CI_JOBS at a time, one for every two cores by default). Every step runs even
 # after a failure, and the last lines give each step's result and time and count them.
 CI_STEPS := model-test ci-bench gpl equiv ci-early ci-check-floorplan check-floorplan-bad ci-own ci-framing ci-grade ci-spares ci-stop \
-  ci-power ci-area ci-area-bench ci-mem ci-mem-bench mem-lockstep-short
+  ci-power ci-area ci-area-bench ci-mem ci-mem-bench mem-lockstep-short ci-speed ci-speed-bench speed-lockstep-short
 
 .PHONY: ci ci-bench ci-early ci-check-floorplan
 ci:

@@ -19,6 +19,8 @@ GROUPS = {
     "grade": ["ci-grade", "ci-spares", "ci-area-bench"],  # 7.5 min and 3.5 for the 1.6 bench
     "mem": ["ci-mem"],  # estimated as ci-area
     "mem-bench": ["ci-mem-bench", "mem-lockstep-short"],  # 3.5 min and 1
+    "speed": ["ci-speed"],  # estimated as ci-mem
+    "speed-bench": ["ci-speed-bench", "speed-lockstep-short"],  # estimated as mem-bench
 }
 
 # A group keeps two to three cores busy on average, so one group is started for every two to three cores. Synthesis, placement

@@ -1,4 +1,4 @@
-# Release 1.8: every failing setup endpoint of clk_core at one corner, ranked by class, with the slack of the stage
+# Release 1.8: every failing setup endpoint of clk_core at one corner (or every one under CLASSES_SLACK ps), ranked by class, with the slack of the stage
 # before the path (the worst setup slack at the start register's data pins) and of the stage after it (the worst slack
 # through the end register's outputs), so that a fix does not only move the failure. Parasitics are estimated from the
 # placement, or from global routing once it has run, or extracted from the routed wires.
@@ -87,7 +87,8 @@ proc after {end_pin} {
   pin_slack $pins
 }
 
-set ends [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
+set limit [expr {[info exists ::env(CLASSES_SLACK)] ? $::env(CLASSES_SLACK) : 0.0}]
+set ends [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max $limit -sort_by_slack]
 set classes [dict create]
 foreach path $ends {
   set end_pin [get_property $path endpoint]
@@ -95,8 +96,8 @@ foreach path $ends {
   set class [class_of [get_full_name $start_pin] [get_full_name $end_pin]]
   dict lappend classes $class [list [get_property $path slack] [get_full_name $start_pin] [get_full_name $end_pin] $start_pin $end_pin]
 }
-puts [format "Classes %s %s: %d failing endpoints, parasitics %s, clock %s" $::env(CLASSES_LABEL) $::env(CORNER) \
-  [llength $ends] $parasitics [expr {$::clock_tree_built ? "propagated" : "ideal"}]]
+puts [format "Classes %s %s: %d endpoints under %+.1f ps, parasitics %s, clock %s" $::env(CLASSES_LABEL) $::env(CORNER) \
+  [llength $ends] $limit $parasitics [expr {$::clock_tree_built ? "propagated" : "ideal"}]]
 set order [lsort -real -index 1 [lmap class [dict keys $classes] { list $class [lindex [dict get $classes $class] 0 0] }]]
 foreach entry $order {
   set class [lindex $entry 0]

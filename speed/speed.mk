@@ -41,17 +41,19 @@ SPEED_LIBS = $(filter-out $(MACRO_LIBS),$(call corner_libs,$(1))) $(foreach macr
 # CLASSES
 # Every failing clk_core setup endpoint at the slow corner, ranked by class, with the stages on either side, on a
 # database of the 1.8 copy: make speed-classes SPEED_STAGE=3_place (ideal clocks, placement wires), 4_cts, 5_1_grt or
-# 6_final (propagated clocks; extracted once routed). SPEED_VARIANT picks the flow variant that holds it.
+# 6_final (propagated clocks; extracted once routed). SPEED_VARIANT picks the flow variant that holds it, and
+# SPEED_CLASS_SLACK (ps) lists the endpoints under that slack instead of the failing ones.
 SPEED_STAGE ?= 3_place
 SPEED_VARIANT ?= $(if $(filter 3_%,$(SPEED_STAGE)),base,trunk)
 SPEED_CLASSES := $(SPEED)/classes
+SPEED_CLASS_SLACK ?= 0
 
 .PHONY: speed-classes
 speed-classes: $(SPEED)/design.json
 	@mkdir -p $(SPEED_CLASSES)
 	@test -f $(SPEED_RESULTS)/$(SPEED_VARIANT)/$(SPEED_STAGE).odb || { echo "FAIL: no $(SPEED_STAGE).odb in $(SPEED_VARIANT)"; exit 1; }
 	@LAYOUT_ODB=$(SPEED_RESULTS)/$(SPEED_VARIANT)/$(SPEED_STAGE).odb CORNER=SS CORNER_LIBS="$(call SPEED_LIBS,SS)" \
-	  CLASSES_LABEL="$(SPEED_VARIANT)/$(SPEED_STAGE)" CLASSES_PROPAGATED=$(if $(filter 3_%,$(SPEED_STAGE)),0,1) \
+	  CLASSES_LABEL="$(SPEED_VARIANT)/$(SPEED_STAGE)" CLASSES_SLACK=$(SPEED_CLASS_SLACK) CLASSES_PROPAGATED=$(if $(filter 3_%,$(SPEED_STAGE)),0,1) \
 	  CLASSES_GUIDES=$(SPEED_RESULTS)/$(SPEED_VARIANT)/route.guide CLASSES_LOG=$(SPEED_CLASSES)/$(SPEED_VARIANT)_$(SPEED_STAGE).log \
 	  RXEQ_SDC=$(RXEQ_HOME)/$(SPEED_SRC)/constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PLACE_ROUTE) -threads 4 -exit speed/classes.tcl > $(SPEED_CLASSES)/$(SPEED_VARIANT)_$(SPEED_STAGE).log 2>&1 \
@@ -233,3 +235,15 @@ ci-speed: $(SPEED)/design.json
 
 ci-speed-bench: $(SPEED)/design.json
 	signoff run signoff/$(TOP)_1200.toml --only lock,design,bench -j 4 --out build/signoff-ci-speed
+
+# LEAKAGE (Y5)
+# Standard-cell leakage at TT by threshold voltage, from the placed cell types of the 1.7 and 1.8 layouts, and what
+# their SLVT twins would leak.
+SPEED_LEAKAGE_LIBS = $(foreach vt,RVT LVT SLVT,$(NLDM)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz $(NLDM)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz)
+
+.PHONY: speed-leakage
+speed-leakage:
+	@python3 speed/leakage.py $(MEM_BUILD)/spare/final.def $(SPEED_LEAKAGE_LIBS) | grep -v "not counted"
+	@python3 speed/leakage.py $(SPEED_BUILD)/spare/final.def $(SPEED_LEAKAGE_LIBS) | grep -v "not counted"

@@ -92,6 +92,9 @@ module rxeq #(
   longint reg_cycles = 0;
   longint mismatches = 0;
   longint known_mismatches = 0;  // with no unknown bit on either side
+  longint port_mismatches = 0;
+  longint bank_mismatches = 0;
+  longint resolver_mismatches = 0;
   localparam int KNOWN_REPORTED = 5;
 
   function automatic void note_known(string what, logic [63:0] old_value, logic [63:0] new_value);
@@ -104,6 +107,7 @@ module rxeq #(
 
   function automatic void mismatch(string clock, string port, logic [31:0] old_value, logic [31:0] new_value);
     mismatches++;
+    port_mismatches++;
     note_known(port, 64'(old_value), 64'(new_value));
     if (mismatches <= REPORTED)
       $error("LOCKSTEP MISMATCH at %0.3f ns on %s (%s): 1.7 %h, 1.8 %h", $realtime, port, clock, old_value, new_value);
@@ -129,6 +133,7 @@ module rxeq #(
   // enable low, show at no port of the slice. The wrappers' read data are compared at each core edge as well.
   function automatic void bank_mismatch(string bank, logic [63:0] old_value, logic [63:0] new_value);
     mismatches++;
+    bank_mismatches++;
     note_known({bank, " read data"}, old_value, new_value);
     if (mismatches <= REPORTED)
       $error("LOCKSTEP MISMATCH at %0.3f ns on %s read data: 1.7 %h, 1.8 %h", $realtime, bank, old_value, new_value);
@@ -153,6 +158,7 @@ module rxeq #(
 
   function automatic void resolver_mismatch(string what, logic [15:0] old_value, logic [15:0] new_value);
     mismatches++;
+    resolver_mismatches++;
     note_known({"the resolver's ", what}, 64'(old_value), 64'(new_value));
     if (mismatches <= REPORTED)
       $error("LOCKSTEP MISMATCH at %0.3f ns on the resolver's %s: 1.7 %h, 1.8 %h", $realtime, what, old_value, new_value);
@@ -293,6 +299,8 @@ module rxeq #(
     $display("LOCKSTEP output bits never seen at both levels: dec_data %0d of 16, dec_valid %0d, dec_start %0d, reg_ack %0d, reg_rdata %0d of 32, scan_out %0d of 8",
              untoggled(43, 16), untoggled(42, 1), untoggled(41, 1), untoggled(40, 1), untoggled(8, 32),
              untoggled(0, 8));
+    $display("LOCKSTEP mismatches by kind: %0d at the ports, %0d in the banks' read data, %0d in the resolver",
+             port_mismatches, bank_mismatches, resolver_mismatches);
     $display("LOCKSTEP %0d of the mismatches below with no unknown bit on either side", known_mismatches);
     $display("LOCKSTEP %0d port mismatches, %0d SRAM entry mismatches", mismatches, memory_mismatches);
     if (mismatches > 0 || memory_mismatches > 0)
