@@ -247,3 +247,32 @@ SPEED_LEAKAGE_LIBS = $(foreach vt,RVT LVT SLVT,$(NLDM)/asap7sc7p5t_AO_$(vt)_TT_n
 speed-leakage:
 	@python3 speed/leakage.py $(MEM_BUILD)/spare/final.def $(SPEED_LEAKAGE_LIBS) | grep -v "not counted"
 	@python3 speed/leakage.py $(SPEED_BUILD)/spare/final.def $(SPEED_LEAKAGE_LIBS) | grep -v "not counted"
+
+# READ TO WRITE
+# Each bank's read-to-write slack on the 1.7 and 1.8 layouts at the slow corner, with the extracted wires read back.
+# Only drivers without loads may stay without wires (752 on the 1.8 layout), so a run with 1,000 or more fails; the bad
+# case leaves the wires unread and must fail on that count.
+.PHONY: speed-read-write speed-read-write-run speed-read-write-bad
+speed-read-write: $(SPEED)/design.json
+	@$(SPEED_TOP_MAKE) speed-read-write-run SPEED_RW_RELEASE=1.7 SPEED_RW_ODB=$(MEM_LAYOUT_ODB) SPEED_RW_SDC=$(MEM_SRC)/constraints/func.sdc
+	@$(SPEED_TOP_MAKE) speed-read-write-run SPEED_RW_RELEASE=1.8 SPEED_RW_ODB=$(SPEED_LAYOUT_ODB) SPEED_RW_SDC=$(SPEED_SRC)/constraints/func.sdc
+
+speed-read-write-bad: $(SPEED)/design.json
+	@if $(SPEED_TOP_MAKE) speed-read-write-run SPEED_RW_RELEASE=1.8-no-wires SPEED_RW_ODB=$(SPEED_LAYOUT_ODB) \
+	  SPEED_RW_SDC=$(SPEED_SRC)/constraints/func.sdc READ_WRITE_NO_WIRES=1; then \
+	  echo "FAIL: the read and write table passed a run whose timer saw no wires"; exit 1; fi
+	@echo "The read and write table failed on the run without wires, as it must"
+
+speed-read-write-run:
+	@test -f $(SPEED_RW_ODB) || { echo "FAIL: no $(SPEED_RW_RELEASE) layout $(SPEED_RW_ODB)"; exit 1; }
+	@mkdir -p $(SPEED)
+	@LAYOUT_ODB=$(SPEED_RW_ODB) CORNER=SS CORNER_LIBS="$(call corner_libs,SS)" RXEQ_SDC=$(RXEQ_HOME)/$(SPEED_RW_SDC) \
+	  READ_WRITE_SPEF=$(SPEED)/read_write_$(SPEED_RW_RELEASE).spef READ_WRITE_NO_WIRES=$(READ_WRITE_NO_WIRES) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PLACE_ROUTE) -threads $(THREADS) -exit speed/read_write.tcl > $(SPEED)/read_write_$(SPEED_RW_RELEASE).log 2>&1 \
+	  || { tail -20 $(SPEED)/read_write_$(SPEED_RW_RELEASE).log; exit 1; }
+	@unread=$$(sed -n 's/^Found \([0-9]*\) unannotated drivers\./\1/p' $(SPEED)/read_write_$(SPEED_RW_RELEASE).log); \
+	  test -n "$$unread" && test $$unread -lt 1000 \
+	  || { echo "FAIL: the timer sees no wires on $${unread:-an unknown number of} drivers of the $(SPEED_RW_RELEASE) layout"; exit 1; }
+	@n=$$(grep -c "^ReadWrite" $(SPEED)/read_write_$(SPEED_RW_RELEASE).log); test $$n -eq 5 \
+	  || { echo "FAIL: $$n of 5 banks reported for $(SPEED_RW_RELEASE)"; exit 1; }
+	@grep "^ReadWrite" $(SPEED)/read_write_$(SPEED_RW_RELEASE).log | sed "s/^ReadWrite/ReadWrite $(SPEED_RW_RELEASE)/"
