@@ -390,9 +390,8 @@ and the sign-off's libraries and parasitics (the last reproduces the sign-off's 
   1.7 sign-off            242.7  239.8  537.7 (12)   82.9   26.0  1046.2   202.4  -30.0  40.0  -50.0  +25.2
 
 The figures of 1.7's read and write table (+72.7 and +97.6 ps) are those of the first rows: ``mem/read_write.tcl``
-extracts the wires but never writes and reads them back, and the timer then sees no wires at all (it says so: "Timing
-and power see no wires until write_spef and read_spef bring them this extraction", and "the design is placed, but its
-wires have no parasitics"). Without wires the clock tree arrives about 45 ps earlier and the path has no wire delay,
+extracts the wires but never writes and reads them back, and the timer then sees no wires at all (its log says so;
+``tools/README.rst`` gives the two messages). Without wires the clock tree arrives about 45 ps earlier and the path has no wire delay,
 and what is left between the releases is their hold buffers: 113.5 ps on 1.6's worst path against 78.0 on 1.7's. With
 the wires, the flow's timer ranks the releases as the sign-off does (1.7 +20.2 against 1.6 +31.7 ps), 5 ps under the
 sign-off; the flow's libraries on the sign-off's parasitics give the sign-off's slack exactly, so on this path the
