@@ -557,3 +557,72 @@ scripts and constraint files. The plan was changed for each finding.
      - ``mem/flow.patch`` changes the derates, flow settings and own checks of the 1.7 copy only, and ``mem/outline.tcl``
        is a script of its own; CI's flow through global placement for 1.7 (``ci-mem``, early sign-off) and for 1.6
        (``ci-area``); the rebuild of 1.0 to 1.6 at HEAD with byte-identical layouts (``runs/mem-signoff.rst``)
+
+Release 1.8 review
+------------------
+
+The plan's release 1.8 section (a 1200 MHz speed grade of the 1.7 derivative, closed at 833 ps in the 1.7 slot) was
+read against the requirements, the 1.7 layout and its sign-off record. The plan was changed for each finding. The first
+layout at 833 ps met every timing target without any of the plan's levers (``runs/speed-layout.rst``), so no stage
+boundary moved, no SLVT cell was placed and no gate or sink was hung later; each row below is covered for the grade as
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - If the quadratic products moved from stage 4 to stage 3 while their coefficients were still copied as the start
+       word reaches stage 4, the start word of a swap would be equalized with the old quadratic set and the new linear
+       set. Its decisions are dropped, so the error reaches ``dec_data`` only through the decision feedback, and a
+       lockstep on the ports almost never sees it; a copy with one register a cycle late fails on any traffic and proves
+       nothing about this.
+     - medium
+     - A moved coefficient use takes its copy stage with it. The lockstep comparison runs swaps between kernels that
+       differ in every group and compares the resolver's decisions of every word, warm-ups included, on every edge.
+     - ``make speed-lockstep``: 1.7 against 1.8 on the bench's 12 runs and two random seeds of 4 million cycles with
+       1,714 and 1,638 swaps, kernel sets that differ in every linear tap, quadratic term and level, and about 3 million
+       decision words compared a seed (``runs/speed-lockstep.rst``); ``make speed-lockstep-bad`` fails on a copy whose
+       filter output register is a cycle late and on one whose quadratic copy comes a stage late (two mismatches, both
+       in dropped decision words, none at the ports). No use moved in 1.8.
+   * - Y2
+     - The draft let the SRAM gate fix hang the gate later and kept useful skew as a separate lever. The room is 80 -
+       66.9 = 13.1 ps, and a later gate moves both clock pins of its bank, so every read of that bank loses what the
+       enable gains, and both levers spend the same 13 ps.
+     - medium
+     - The enable is fixed by faster logic and cells first, then terms taken from registers with gate and logic placed
+       near them, and the gate hung later last; levers 5 and 6 share the room and the record says how each spent it.
+     - The trunk report of the 1.8 layout (``speed-checks``): every SRAM gate enable meets setup and hold at its own gate
+       (+25.3 ps at worst, snapshot bank 0's low half), skew 65.1 ps, partner skew 8.5 to 14.1 ps. Neither lever was
+       needed, so neither spent any of the room (14.9 ps at 65.1 ps of skew); no gate was hung later, and the read and
+       write table of ``runs/speed-signoff.rst`` reads the routed wires
+   * - Y3
+     - The draft named ``scan_in[5]`` as the hold risk. An SLVT flop's clock to output at FF is about 9 ps shorter than an
+       RVT flop's, against 1.7's +6.6 ps worst FF hold, so scan hops from a swapped flop to the next scan input fail in
+       shift, which a hold repair on the functional constraints never sees.
+     - medium
+     - Hold is repaired and reported at FF in both modes after each SLVT and useful-skew step; the record lists FF hold
+       by mode.
+     - The flow times both modes in one pass with ``scan_en`` free, so its hold repair sees the scan hops; the
+       sign-off's hold at SS, TT and FF in both modes: +7.5 ps at FF in func and in shift (the same scan hop), +27.8 ps
+       at SS. 1.8 has no SLVT cell and no useful-skew step; the shift simulation through every chain passes
+       (``speed-checks``)
+   * - Y4
+     - The draft's goal of 44.3 mW took seven 1.1 GHz slices against six 1.2 GHz slices at full load. In the chip a lane
+       loads seven 1.1 GHz slices to 88.9% and six 1.2 GHz slices to 95.1%, while the fixed SRAM power and leakage stay.
+     - low
+     - The goal is the equal-lane figure on the bench's workload: at most 43.5 mW a slice.
+     - The sign-off's power goal in the locked limits of 1.8: 40.91 mW (record run, ``runs/speed-signoff.rst``)
+   * - Y5
+     - The draft put 25% SLVT at about 0.1 mW of leakage. The kit's SLVT datapath cells leak 8.5 to 22.9 nW at TT, so
+       11,900 cells leak 0.18 to 0.27 mW.
+     - low
+     - The estimate is corrected and the record computes the leakage from the placed netlist's cell types.
+     - ``make speed-leakage``: the 1.8 layout's 49,327 standard cells leak 0.040 mW at TT (26,682 RVT, 22,645 LVT, no
+       SLVT), against 0.034 mW for 1.7's 47,578; the same cells in SLVT would leak 0.776 mW, so a 25% share would add
+       about 0.18 mW (``runs/speed-signoff.rst``)

@@ -534,3 +534,57 @@ Arc                                   Clock        1.6 (ps)               1.7 (p
 The decisions leave up to 19.2 ps later at the largest load and the sample inputs need 11.0 ps more hold, against the
 specification's budgets of 500 and 350 ps, which the sign-off meets. A top that holds 1.6 and 1.7 slices reads the
 views of the one it places, since every arc differs.
+
+Release 1.8
+-----------
+
+Release 1.8 is the 1.7 slice at 1.2 GHz: clk_core at 833 ps, the function of 1.7 in every cycle (symbol latency exactly
+10), the same outline, ports, pin shapes and pin order, and new timing models. At 1.2 GHz a slice carries 9.31 GBd of
+kept symbols, so six slices carry a lane of 53.125 GBd with 5.1% margin, and the chip needs 48 slices instead of the 56
+of the 1.1 GHz grade. The lane combiner aligns the slices by the same symbol latency. Every budget at the ports stays:
+sample inputs 350 ps and decision outputs 500 ps on clk_core, the register port 4.0 ns on clk_reg, shift at 100 MHz on
+both clocks.
+
+What changes for the top, against 1.7 (speed-record run; 1.7 from the 1.7.1 sign-off):
+
+=========================================  ====================  ====================  ===============================
+Figure                                     1.7                   1.8                   Source
+=========================================  ====================  ====================  ===============================
+clk_core period                            909 ps                833 ps                constraints
+Slices a lane, slices in the chip          7, 56                 6, 48                 word rate of the grade
+Power of a slice on the workload           37.42 mW              40.91 mW              power check (estimates)
+Of which fixed SRAM power                  25.50 mW              28.40 mW              the specification's figures,
+                                                                                       scaled to 1.2 GHz
+Power of a lane at its load                253.8 mW              242.2 mW              fixed SRAM power and leakage of
+                                                                                       each slice, the rest at 88.9% or
+                                                                                       95.1% of its cycles (plan)
+Power of the chip's slices                 2.10 W (56)           1.96 W (48)           slices times the power above
+Static IR drop (VDD, VSS)                  1.04%, 0.68%          1.16%, 0.75%          IR check
+Mean clk_core port register arrival, SS    222.9 ps              212.9 ps              sign-off clock check
+Same at TT and FF                          160.9 ps, 126.4 ps    153.6 ps, 120.9 ps    sign-off clock check
+Mean clk_reg port register arrival, SS     60.5 ps               59.0 ps               sign-off clock check
+Decision output setup, SS                  +132.2 ps             +98.8 ps              sign-off slack check
+=========================================  ====================  ====================  ===============================
+
+A top balanced to 1.7's arrivals sees 1.8's clk_core port registers 10.0 ps earlier at SS (7.3 ps at TT, 5.5 ps at FF).
+The VDD drop peaks at histogram bank 1's upper half by the east edge, as in 1.7. The abstract that ``make speed-views``
+writes keeps 1.7's outline and pins.
+
+The timing models are characterized on the 1.8 constraints at 833 ps. Their port arcs at SS (``python3
+area/port_timing.py`` on the models of ``make speed-views``, largest entry of any table of that kind in the group):
+
+====================================  ===========  =====================  =====================
+Arc                                   Clock        1.7 (ps)               1.8 (ps)
+====================================  ===========  =====================  =====================
+``smp_*`` setup                       clk_core     74.0                   88.5
+``smp_*`` hold                        clk_core     132.6                  125.4
+``dec_*`` clock to output             clk_core     735.1                  616.4
+``reg_*`` setup                       clk_reg      400.3 (``reg_req``)    543.7 (``reg_req``)
+``reg_*`` hold                        clk_reg      32.7                   38.8
+``reg_*`` clock to output             clk_reg      586.2                  582.4
+``scan_*`` setup (``scan_en``)        clk_core     606.0                  550.6
+``scan_*`` hold                       clk_core     201.5                  174.8
+``scan_*`` clock to output            clk_core     790.8                  815.2
+====================================  ===========  =====================  =====================
+
+Every arc differs, so a top that holds 1.7 and 1.8 slices reads the views of the one it places.

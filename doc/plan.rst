@@ -672,3 +672,87 @@ workload, the period, the function and the bench are not levers. The levers were
    pass 21.5% and 16.9% of the core's edges, against 46.9% each.
 3. Local gates on wide registers that load rarely and cells downsized or taken back to RVT were not needed once the
    slice kept margin under 38.0 mW.
+
+Release 1.8: 1200 MHz speed grade of the 1.7 derivative
+--------------------------------------------------------
+
+At 1.1 GHz a slice carries 8.53 GBd of kept symbols (8.8 GBd with two warm-up words in every 66 words), so a lane of
+53.125 GBd takes seven slices. At 1.2 GHz a slice carries 9.31 GBd, and six slices carry a lane with 5.1% margin, so
+the chip needs 48 slices instead of 56. Release 1.8 is that grade: the function of 1.7 in every cycle (word latency 9,
+symbol latency exactly 10) with its eleven macros, on a new layout closed at an 833 ps clk_core period, with the outline,
+ports, pins and pin order of 1.7. The level is ``rxeq_1200``. Every other target of the grade stays as in 1.7,
+including the register port's 4.0 ns on clk_reg, the sample input budget of 350 ps and the decision output budget of
+500 ps. The scan ports, timed in functional mode against half a core period, get 416.5 ps.
+
+Budget at 833 ps
+~~~~~~~~~~~~~~~~
+
+Every path loses 76 ps against 1.7, and 5% OCV on a shorter path gives back about 4 ps. The SRAM views (218 ps from clock
+to read data, 50 ps setup) take 268 ps of the 803 ps left after the uncertainty on a read-to-write path, and no cell
+choice changes them. From 1.7's margins the grade was expected to miss in four classes:
+
+======================================================  ===========  ===========  ==============================
+Class                                                   1.7 slack    at 833 ps    1.8, first layout (sign-off)
+======================================================  ===========  ===========  ==============================
+East equalizer sum (flow's timer)                       +14.0 ps     about -62    +13.1 ps
+Kernel store read to its own write (sign-off)           +25.7 ps     about -50    +14.3 ps
+Snapshot bank 0 low half, SRAM gate enable              +50.1 ps     about -26    +25.3 ps (trunk report)
+Decision outputs, 500 ps budget (sign-off)              +132.2 ps    about +56    +98.8 ps
+Worst regional gate enable                              +116.5 ps    about +40    +87.0 ps (trunk report)
+======================================================  ===========  ===========  ==============================
+
+The estimate took 1.7's paths as they were. Synthesis at 833 ps, the placement's own repair and the timing repair
+after the tree give each path the cells that its own period needs, and the first layout met every target
+(``runs/speed-layout.rst``). Hold does not depend on the core period; the worst FF hold is +7.5 ps (+6.6 ps in 1.7).
+
+Levers, in order of cost
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The levers stay in this order for a grade that misses, each at the cause that the class table shows:
+
+1. Measure first: the 1.7 RTL placed at 833 ps, every failing endpoint ranked by class with the slack of the stages on
+   either side of each (``make speed-classes``).
+2. Placement and wire: consumers toward the macros' pin edges, the kernel store's update logic at its pin edge, wide
+   sums nearer their sources, layer and width on long nets.
+3. Drive strength and threshold voltage: SLVT on the cells of failing paths only, within the 25% cap.
+4. Logic moved across a stage boundary inside a unit where the stage on the other side has slack, written in the RTL,
+   every port and register read the same on every cycle. A coefficient use moved to an earlier stage takes its copy
+   stage with it.
+5. The SRAM gate enables: faster enable logic and gate cells, then terms taken straight from registers with the gate
+   placed near them, and only then the gate hung later, which moves both clock pins of its bank.
+6. Useful skew, in the 13 ps that 1.7's skew of 66.9 ps leaves under 80 ps, shared with lever 5.
+
+None was taken in 1.8: no SLVT cell, no moved stage, no later gate and no skewed sink.
+
+Power
+~~~~~
+
+Power is measured on the bench's whole workload at 833 ps. The fixed SRAM powers scale with the clock: 2.8 mW per
+fakeram7_128x64 (the 1.7 fit at 1.2 GHz, 2.71 mW, rounded up as in 1.7), 3.6 mW for the kernel store and 1.2 mW per
+gradient bank, 28.4 mW in all against 25.5 mW in 1.7. With the standard cells and the macro views scaled by 1.2/1.1,
+1.7's 37.42 mW becomes about 41.3 mW before the grade's own changes.
+
+The goal follows from the lane. A lane's 54.79 GBd of words (53.125 GBd with the warm-up words) loads seven 1.1 GHz
+slices to 88.9% of their cycles and six 1.2 GHz slices to 95.1%. The fixed SRAM power and the leakage stay whatever
+the load, and the rest follows the word rate. Seven slices at the 1.5 goal of 38.0 mW take 257.4 mW a lane (25.5 + 1.44
++ 0.889 x 11.06 mW each), and six 1.2 GHz slices take no more when each stays at or below 43.5 mW on the bench's workload
+(28.4 + 1.54 + 0.951 x 13.6 mW). The goal is at most 43.5 mW a slice. The 1.8 layout takes 40.91 mW, 35.2 pJ a decision
+word against 35.1 pJ for 1.7 (``runs/speed-signoff.rst``).
+
+The kit's SLVT datapath cells leak 8.5 nW (NAND2x1) to 22.9 nW (XOR2x1) at TT, so a 25% SLVT share would cost about
+0.18 mW on 1.8's cells, against 0.040 mW for all its standard cells now.
+
+Proof that the grade keeps the function
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lockstep comparison runs the 1.7 and 1.8 RTL side by side on the bench's runs and on long random runs with kernel
+swaps between kernels that differ in every coefficient group, and compares every output, each bank's read data and the
+resolver's decisions of every word (warm-up words included) on every edge, and the SRAM contents at the end. It fails on
+a copy whose filter output register takes its value a cycle late, and on one whose quadratic coefficients are copied a
+stage late, which shows only in the dropped decision words. The sign-off's equivalence and RTL checks compare the 1.8
+layout with its own synthesis and RTL. The 1.8 RTL is that of 1.7; only the constraints change.
+
+The bench stays as it is. Its swap test requests a SWAP register write four core cycles into a 66-word block and stops
+unless the write ends before the next block starts; the register port's full handshake through its two synchronizers
+takes longer than the 62 core cycles that remain at 833 ps (55 ns a block against 60 ns at 909 ps), so that run stops on
+its own plan at this grade. It passes at 909 ps on the same RTL.

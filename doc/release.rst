@@ -652,3 +652,57 @@ Open items
   rows.
 * As for 1.7: the thinnest enable margin at the snapshot halves' gates, FF hold of +6.6 ps at a scan input, spare group
   04 at 2.4 um, V3's arrival wording, 50 DRC windows outside the notch not seen drawn, and the items carried from 1.6.
+
+Release 1.8
+===========
+
+Release 1.8 is a 1200 MHz speed grade of the 1.7 derivative: the function of 1.7 in every cycle, with its eleven
+macros, on a new layout closed at an 833 ps clk_core period in the slot of 1.6 and 1.7 (the same outline, ports, pin
+shapes and pin order). Six slices carry a lane of 53.125 GBd with 5.1% margin, so the chip needs 48 slices instead of
+56. The RTL is that of 1.7 byte for byte; synthesis, placement, the tree and repair at 833 ps met every timing target
+of the grade on the first layout, so none of the plan's levers (placement changes, SLVT, moved stages, SRAM gate work,
+useful skew) was taken.
+
+What is released
+----------------
+
+==========================================  ======================================  ======================================
+Figure                                      1.7 (1.7.1 sign-off)                    1.8 (speed-record, speed-signoff)
+==========================================  ======================================  ======================================
+clk_core period                             909 ps                                  833 ps
+Setup, func, SS                             +25.7 ps                                +13.1 ps (east equalizer sum)
+Hold, FF, both modes                        +6.6 ps                                 +7.5 ps
+Decision outputs, 500 ps budget, SS         +132.2 ps                               +98.8 ps
+Skew, insertion                             66.9 ps, 189.5 to 256.4 ps              65.1 ps, 180.6 to 245.7 ps
+Worst regional, SRAM gate enable setup      +116.5 ps, +50.1 ps                     +87.0 ps, +25.3 ps
+Power on the bench's workload               37.42 mW (goal 38.0)                    40.91 mW (goal 43.5)
+Energy per decision word                    35.1 pJ                                 35.2 pJ
+Static IR drop, VDD and VSS                 1.04%, 0.68%                            1.16%, 0.75%
+Cells placed (spares), SLVT share           47,578 (744), 0%                        49,327 (744), 0%
+Start utilization of the L                  65.80%                                  66.44%
+==========================================  ======================================  ======================================
+
+Throughput (968 per 1000 cycles) and latency (exactly 10 cycles) are those of 1.7. The power figures rest on the SRAMs'
+typical timing views and the specification's fixed SRAM power scaled to 1.2 GHz (28.4 mW of the total), so they are
+estimates.
+
+The record run (``make speed-record`` at ``f28f3de``) and the release run (``make speed-handoff`` in a clean clone at
+``c4ad3bb``, 42 minutes) built byte-identical layouts and gave SIGNOFF FAIL on bench, coverage, mutants and gatesim
+alone, 26 checks passing under the release bars (record among them); every own check and view check passed. The
+lockstep comparison with 1.7 found no mismatch on the bench's runs and two random seeds of 4 million cycles, and fails on
+its two faulty copies (``runs/speed-lockstep.rst``).
+
+Open items and what is not checked
+----------------------------------
+
+* The bench's swap test stops on its own plan at 833 ps: its SWAP write, requested four core cycles into a 66-word
+  block, must end before the next block, and the register port's handshake at 100 MHz takes longer than the 62 core
+  cycles left at this period. The bench stays as it is for this grade, so bench, coverage, mutants and the gate-level
+  runs stand in ``signoff/pending`` and the release bars fail on them. The same test passes on the identical RTL at
+  909 ps, and the lockstep comparison with 1.7 and the sign-off's equivalence check cover the function.
+* The snapshot halves' SRAM gates keep the thinnest enable margin (+25.3 ps) and the east equalizer sum the thinnest
+  setup (+13.1 ps).
+* Spares: group 04 at 2.27 um and group 00 at 2.18 um from their points (stage limit 3 um).
+* As for 1.7: V3's arrival wording (the ``smp_*`` registers and ungated flops arrive 4 to 8 ps after 1.4's), the SRAM
+  gate test's logic-only judgement, the mutants on the SE pins set aside by the sign-off, the RTL compare points that
+  rest on random simulation, the SRAMs' typical-only timing and power, and any use of the views by a top.

@@ -270,3 +270,61 @@ adaptation engine's snapshot reads, and the gates stand at the snapshot channel,
 bank 0. The capture gate's enable, an OR of more terms since its wake follows activity, keeps +116.5 ps. Partner skew
 below each bank's common net is 9.6 to 15.1 ps, with the late and early derates. 6,337 of 6,690 functional clk_core
 flops (94.7%) sit behind a regional gate.
+
+Release 1.8 trunk
+-----------------
+
+Insertion, skew and gate arrival targets do not depend on the period, so release 1.8 keeps the trunk, taps, regional
+gates and SRAM gates of 1.7 and their scripts; the tree and its balancing are built again on the 833 ps placement. Each
+gate enable's window shrinks by 76 ps. The trunk report of the 1.8 layout (``make speed-checks``, SS with extracted
+parasitics, spare flops included):
+
+=========  ======  ======  ========  ========  =========
+Region     Sinks   SRAMs   Min (ps)  Max (ps)  Skew (ps)
+=========  ======  ======  ========  ========  =========
+ungated    363     0       189.7     239.2     49.5
+north      623     0       184.4     245.7     61.3
+kstore     2,674   1       185.8     245.6     59.8
+hist       287     4       193.6     242.5     48.9
+east       1,345   0       180.6     234.1     53.4
+capture    160     4       188.1     237.0     48.9
+adapt      1,309   2       188.7     244.6     55.9
+all                        180.6     245.7     65.1
+=========  ======  ======  ========  ========  =========
+
+=================================  ==================  =================  ================
+Gate                               Clock arrival (ps)  Enable setup (ps)  Enable hold (ps)
+=================================  ==================  =================  ================
+``u_gate_north``                   31.6                +180.0             +389.8
+``u_gate_kstore``                  31.5                +92.3              +377.3
+``u_gate_hist``                    30.9                +137.8             +431.2
+``u_gate_east``                    31.6                +124.5             +385.2
+``u_gate_capture``                 31.5                +140.7             +403.2
+``u_gate_adapt``                   31.1                +87.0              +386.2
+``u_grad0`` SRAM gate              173.0               +119.1             +345.7
+``u_grad1`` SRAM gate              172.6               +168.5             +310.8
+``u_snap0`` low half SRAM gate     167.3               +25.3              +272.5
+``u_snap0`` high half SRAM gate    167.3               +29.4              +270.9
+``u_snap1`` low half SRAM gate     165.6               +72.3              +271.9
+``u_snap1`` high half SRAM gate    165.7               +35.7              +301.7
+``u_hist0`` low half SRAM gate     179.1               +121.6             +316.0
+``u_hist0`` high half SRAM gate    178.5               +110.5             +311.2
+``u_hist1`` low half SRAM gate     178.4               +137.2             +283.9
+``u_hist1`` high half SRAM gate    178.7               +116.6             +273.5
+``u_store`` SRAM gate              170.2               +148.6             +230.7
+=================================  ==================  =================  ================
+
+=====================  ===============================  ==================  ==================  =====================
+Bank                   Common net                       Low half (ps)       High half (ps)      Skew below it (ps)
+=====================  ===============================  ==================  ==================  =====================
+``u_capture.u_snap0``  ``clk_tap_capture_north``        231.9               233.1               14.1
+``u_capture.u_snap1``  ``clk_tap_capture_north``        230.2               229.9               12.5
+``u_hist.u_hist0``     ``clknet_0_clk_tap_hist_east``   239.2               238.9               8.5
+``u_hist.u_hist1``     ``clknet_0_clk_tap_hist_east``   238.8               238.6               8.5
+=====================  ===============================  ==================  ==================  =====================
+
+Insertion (180.6 to 245.7 ps) and skew (65.1 ps) are within 350 and 80 ps with all eleven SRAM clock pins, and every
+regional gate's clock arrives within 140 ps. Every enable meets setup and hold at its own gate's clock pin; the
+snapshot halves' gates keep the least setup margin (+25.3 ps), as in 1.7, and the adaptation gate the least of the
+regional gates (+87.0 ps). No gate was hung later and no sink was skewed on purpose, so the 14.9 ps left under the skew
+target (no sink after 260.6 ps) is unspent. 6,337 of 6,690 functional clk_core flops (94.7%) sit behind a regional gate.
