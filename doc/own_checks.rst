@@ -184,6 +184,23 @@ Release 1.7
 ``make mem-read-write`` reports each bank's read and write slack on the 1.6 and 1.7 layouts and stops unless all five
 banks are reported; it judges nothing. All of ``mem-checks`` passed in the release run (``runs/mem-signoff.rst``).
 
+Release 1.7.1 adds no check. ``make mem-trace`` reports the kernel store's read to its own write and every SRAM gate's
+enable pin by pin on the 1.6 and 1.7 layouts, and stops when a run ends without a path or a path's report lacks a part.
+
+Release 1.8
+-----------
+
+``make speed-checks`` runs the checks of ``mem-checks`` on the 1.8 layout in the 1.8 copy: the trunk report and its bad
+case, the floorplan check, the scan shift simulation, the four-state check, the SLVT count and the utilization script
+with their bad cases, the spare rule checks and report, the 1.7 outline script on the 1.8 netlist (``make
+speed-outline``), the floorplan check's bad copy made from the 1.8 layout (``make speed-check-floorplan-bad``) and the
+SRAM gate test over eleven SRAMs with its tied copy. All of them passed in the release run (``runs/speed-signoff.rst``).
+
+``make speed-read-write`` reports each bank's read and write slack on the 1.7 and 1.8 layouts. It reads the extracted
+wires back and stops when the timer finds 1,000 or more drivers without wires (752 drivers without loads remain on the
+1.8 layout); ``make speed-read-write-bad`` leaves the wires unread and passes only when that count stops it (54,473).
+``make speed-classes`` and ``make speed-leakage`` report and judge nothing.
+
 What is not checked
 -------------------
 

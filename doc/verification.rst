@@ -815,3 +815,22 @@ some bench runs, faults common to both releases, and an enable set more often th
 The sign-off's mutant check drew two mutants on the changed lines, ``scan_en`` stuck at 0 at the SE pin of two SRAM
 gates, and set both aside by its rule for scan-mode-only logic, so no test judges the gates' test enable; it drew a
 third in a changed wrapper (the kernel store's write enable stuck at 0), which the bench caught.
+
+Release 1.8 proof of function
+-----------------------------
+
+Release 1.8 runs the RTL of 1.7 unchanged at an 833 ps clk_core period; its bench, patches, models and vectors are those
+of 1.7 and stay as they are. The bench's swap test cannot run at this period: its back-to-back round writes SWAP four
+core cycles into a 66-word block and stops unless the write ends before the next block starts, and the register port's
+handshake through its synchronizers takes longer than those 62 core cycles at 833 ps (and at 900 and 905 ps). The
+sign-off's bench, coverage, mutant and gate-level runs, which all include that test, stay open on their pending rows;
+the other eleven tests pass on the RTL and both netlists, the same swap test passes on the same RTL at 909 ps, and the
+sign-off's equivalence check proves both netlists against the RTL (``runs/speed-signoff.rst``).
+
+The lockstep comparison of 1.7 and 1.8 (``make speed-lockstep``, ``speed/lockstep/``) compares the ports, the banks'
+read data and the SRAM contents as for 1.7, and also the resolver's decision word and loop register at every core edge,
+so the warm-up words and a swap's start word, which never reach the ports, are judged too. Its random harness swaps
+between kernel sets that differ in every linear tap, quadratic term and level. It gave 0 mismatches on the bench's
+twelve runs and two random seeds of four million core cycles, and fails on a copy whose filter output register is a
+cycle late and on one whose quadratic coefficients are copied a stage late, the second with two mismatches in dropped
+decision words alone (``runs/speed-lockstep.rst``). CI runs its short form.
