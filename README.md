@@ -25,6 +25,7 @@ edge of the corner region, histogram banks in the east leg, the notch (ADC back 
 | 1.6, area recovery: the 1.5 design in an L of 22,899.5 um2 | 9d487ef (tag `v1.6` where tags are kept) | area-record (layout of a831b32); area-signoff: `make area-handoff` at d3ba1fb | signed off: SIGNOFF PASS under the release bars (30 passed), die 22,899.5 um2 against a goal of at most 22,900 um2, start utilization 65.14% (at least 65%), 35.20 mW, every own check and view check passing; V3's arrival wording stays open (State) |
 | 1.7, memories of one generator: the 1.6 slice with fakeram7_128x64 halves in the 1.6 slot | 038d157 (tag `v1.7` where tags are kept) | mem-record (layout of 2362baa); mem-signoff: `make mem-handoff` at 29951f8 | not signed off: power, IR and the power goal stay open (SIGNOFF OPEN in the record; SIGNOFF FAIL under the release bars on those three alone, 27 checks passing) because the locked limits keep a fixed power for fakeram_256x64, which 1.7 does not have; measured beside the sign-off, 37.42 mW against a goal of 38.0 mW and IR 1.04%; every own check and view check passing (State) |
 | 1.7.1, the 1.7 layout on its mended limits | 85073c0 (tag `v1.7.1` where tags are kept) | mem-record (1.7.1, at a92c1e5 on the 1.7 layout); mem-signoff (1.7.1): `make mem-handoff` at 7179eb4 | signed off: SIGNOFF PASS under the release bars (30 passed), 37.42 mW against a goal of 38.0 mW and IR 1.04% from the sign-off's own checks, every own check and view check passing; the layout, DEF and netlist of 1.7, byte for byte |
+| 1.8, 1200 MHz speed grade of 1.7, closed at 833 ps | RELEASE18_COMMIT | speed-record (at f28f3de); speed-signoff: `make speed-handoff` at c4ad3bb | not signed off: SIGNOFF FAIL under the release bars on bench, coverage, mutants and gatesim alone (26 checks passing), because the locked bench's swap test stops on its own plan at 833 ps; every timing, clock, power (40.91 mW against 43.5 mW), IR and layout target met, every own check and view check passing (State) |
 
 Release 1.1 is an ECO on the 1.0 layout. Its RTL, constraint, model and bench changes are patches in `eco/framing/`, applied
 to a copy of the sources. The RTL, bench, model, vectors, constraints and flow scripts of release 1.0 are unchanged since
@@ -84,6 +85,15 @@ the histogram halves side by side from the east core edge, the snapshot banks on
 follow activity, instead of CAPTURE_EN and ADAPT_EN, bring the slice back to 37.42 mW (`runs/mem-power.rst`). Its
 sources are the 1.6 copy with `mem/*.patch`.
 
+Release 1.8 is the 1200 MHz speed grade of 1.7: the 1.7 RTL, byte for byte, on a new layout closed at an 833 ps
+clk_core period in the slot of 1.7, so that six slices carry a lane and the chip needs 48 slices instead of 56. Its
+sources are the 1.7 copy with `speed/1_period.patch`, which sets the period in the constraints and the design
+description; the flow and its settings are those of 1.7. Synthesis, placement, the tree and repair at 833 ps met every
+timing target on the first layout (setup +13.1 ps, FF hold +7.5 ps), at 40.91 mW against a goal of 43.5 mW, so no
+SLVT cell, moved stage, SRAM gate change or useful skew was needed (`runs/speed-layout.rst`). A lockstep comparison
+with 1.7 also compares the resolver's decisions of every word, including the words that the output stage drops, on
+swaps between kernels that differ in every coefficient group (`runs/speed-lockstep.rst`).
+
 ## Targets and results
 
 Release 1.0 figures come from the signoff-closure run (`runs/signoff-closure.rst`), release 1.1 figures from the eco-framing
@@ -96,28 +106,29 @@ from the power runs (`runs/power-signoff.rst`; the record with the layout of 434
 the same figures on byte-identical DEF files), release 1.6 figures from the area runs (`runs/area-layout.rst`,
 `runs/area-signoff.rst`; the record with the layout of a831b32 and the release run at d3ba1fb gave the same figures on
 byte-identical DEF files), release 1.7 figures from the mem runs (`runs/mem-layout.rst`, `runs/mem-power.rst`,
-`runs/mem-signoff.rst`; the record with the layout of 2362baa and the release run at 29951f8 gave the same figures on byte-identical DEF files). The 1.2 targets are those of 1.0 but the clk_core period of 909 ps, a symbol latency of exactly 10 cycles and the
+`runs/mem-signoff.rst`; the record with the layout of 2362baa and the release run at 29951f8 gave the same figures on byte-identical DEF files; power and IR from the 1.7.1 runs on the same layout), release 1.8 figures from the speed runs (`runs/speed-layout.rst`, `runs/speed-signoff.rst`; the record at f28f3de and the release run at c4ad3bb gave the same figures on byte-identical DEF files). The 1.2 targets are those of 1.0 but the clk_core period of 909 ps, a symbol latency of exactly 10 cycles and the
 SRAM power for IR scaled to the clock; 1.3, 1.4, 1.5, 1.6 and 1.7 keep those of 1.2, but that 1.6 and 1.7 start at 65% or more
-of the smaller L.
+of the smaller L. The 1.8 targets are those of 1.7 at a clk_core period of 833 ps, with the fixed SRAM powers scaled to
+1.2 GHz and a power goal of at most 43.5 mW.
 
-| Target (specification) | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 | 1.6 | 1.7 |
-|---|---|---|---|---|---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, at the release's clock | slack >= 0 | +43.3 ps (func), +671 ps (shift) | +43.3 ps (func), +632 ps (shift) | +17.3 ps (func, at 1.1 GHz), +679 ps (shift) | +18.1 ps (func, at 1.1 GHz), +679 ps (shift) | +18.1 ps (func, at 1.1 GHz), +679 ps (shift) | +23.1 ps (func, at 1.1 GHz), +647.6 ps (shift) | +34.1 ps (func, at 1.1 GHz), +595.6 ps (shift) | +25.7 ps (func, at 1.1 GHz), +556.6 ps (shift) |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +2.6 ps (FF, both modes, at `scan_in[0]`) | +2.7 ps (FF, both modes, at `scan_in[0]`) | +9.4 ps (FF, both modes, at `scan_in[0]`) | +8.5 ps (FF, both modes, at `scan_in[0]`) | +8.9 ps (FF, both modes, at `scan_in[0]`) | +8.8 ps (FF, both modes, at `reg_addr[11]`) | +8.8 ps (FF, both modes, at `reg_wdata[23]`) | +6.6 ps (FF, both modes, at `scan_in[5]`) |
-| Sample input delay 350 ps, decision output delay 500 ps, register port 4.0 ns | in the SDC | sign-off sdc and slack pass | sign-off sdc and slack pass | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +159.4 ps | sign-off sdc and slack pass; decision outputs +156.6 ps | sign-off sdc and slack pass; decision outputs +132.2 ps |
-| Throughput | >= 960 decision words per 1000 cycles | 968 | 968 | 968 (8.8 GBd at 1.1 GHz) | 968 | 968 | 968 | 968 | 968 |
-| Sample pin to decision pin latency | <= 11 cycles | 10 | 10 | 10 (exactly 10, a goal of the grade) | 10 (exactly 10) | 10 (exactly 10) | 10 (exactly 10) | 10 (exactly 10) | 10 (exactly 10) |
-| clk_core insertion delay, SRAM clock pins included | <= 350 ps | 177.0 to 253.0 ps | 177.0 to 253.0 ps | 179.4 to 253.7 ps | 179.4 to 253.8 ps | 179.4 to 253.8 ps | 180.6 to 251.6 ps | 190.4 to 263.1 ps | 189.5 to 256.4 ps (eleven SRAM clock pins) |
-| clk_core skew | <= 80 ps | 76.0 ps (trunk report, derates included); 28.1 ps by sign-off's path measure | 76.0 ps; 28.1 ps | 74.3 ps; 26.3 ps | 74.4 ps; 26.5 ps | 74.4 ps; 26.5 ps | 71.0 ps; 23.3 ps | 72.7 ps; 26.6 ps | 66.9 ps; 18.9 ps |
-| Clock arrival at every regional gate | <= 140 ps | 30.5 to 31.2 ps | 30.5 to 31.2 ps | 30.4 to 31.1 ps | 30.5 to 31.2 ps | 30.5 to 31.2 ps | 30.3 to 31.0 ps | 30.8 to 31.3 ps | 30.6 to 31.3 ps |
-| Gate enables at each gate's own arrival | slack >= 0 | setup +142.6 ps, hold +346.2 ps (worst) | setup +130.0 ps, hold +347.9 ps (worst) | setup +74.9 ps, hold +328.0 ps (worst) | setup +74.7 ps, hold +329.8 ps (worst) | setup +74.7 ps, hold +329.8 ps (worst) | regional setup +87.0 ps, hold +345.5 ps; SRAM gates setup +102.4 ps, hold +223.2 ps (worst) | regional setup +147.7 ps, hold +337.6 ps; SRAM gates setup +169.3 ps, hold +228.8 ps (worst) | regional setup +116.5 ps, hold +393.2 ps; SRAM gates setup +50.1 ps, hold +249.8 ps (worst) |
-| clk_core flops behind a regional gate | >= 90% | 95.0% (6,331 of 6,663) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683; the 70 spare flops apart) | 94.7% (as 1.3) | 94.7% (6,331 of 6,683; the 70 spare flops apart) | 94.7% (6,331 of 6,683; the 58 spare flops apart) | 94.7% (6,337 of 6,690; the 62 spare flops apart) |
-| Full scan | every flop in a chain | 6,747 of 6,747 flops in 8 chains; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; the 70 spare flops stay outside the chains by design | 6,767 of 6,767; no spare flop used | 6,767 of 6,767; shift simulation passes; the 70 spare flops stay outside the chains | 6,767 of 6,767; shift simulation passes; the 58 spare flops stay outside the chains | 6,774 of 6,774; shift simulation passes; the 62 spare flops stay outside the chains |
-| SLVT share of cells | <= 25% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% |
-| Starting utilization | 54% | 54.0% of the L-shaped core, outline frozen at 197.64 x 131.76 um | 54.1% (patched netlist), same outline | 54.4% (synthesis with the area goal), same outline | 54.4% (the 1.2 netlist), same outline | 54.4% (the 1.2 netlist), same outline | 54.4% (the 1.5 netlist), same outline | 65.14% of the smaller L (at least 65%, the one target 1.6 sets anew), outline 181.224 x 126.36 um | 65.80% of the 1.6 L (at least 65%), outline of 1.6 |
-| Static IR drop per rail, fed at the M9 supply pins | <= 3% | VDD 0.89%, VSS 0.90% | VDD 0.89%, VSS 0.90% | VDD 0.97%, VSS 0.98% (SRAM power scaled to 1.1 GHz) | VDD 0.97%, VSS 0.98% | VDD 0.97%, VSS 0.98% | VDD 0.79%, VSS 0.79% | VDD 0.94%, VSS 0.58% | VDD 1.04%, VSS 0.68% (1.7.1 sign-off; measured beside the 1.7 sign-off before) |
-| DRC, LVS, routing | clean | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's; every changed-wire window drawn | pass, no marker beyond a stock block's; seeded draws in `runs/power-drc.rst` | pass, no marker beyond a stock block's; seeded draws in `runs/area-drc.rst` | pass, no marker beyond a stock block's; seeded draws in `runs/mem-drc.rst` |
-| Size | about 50,000 cells (estimate) | 44,178 placed (38,913 synthesized) at QUAD_TERMS = 4, the nearest of 2 to 4 | 44,334 placed | 45,084 placed (39,967 synthesized) | 45,924 placed: 45,084 of 1.2 and 840 spare cells | 45,924 placed, the cells of 1.3; 9 spares in use | 46,176 placed: 45,336 and 840 spare cells (39,898 synthesized) | 47,231 placed: 46,535 and 696 spare cells (39,898 synthesized, the 1.5 netlist) | 47,578 placed: 46,834 and 744 spare cells (40,021 synthesized) |
+| Target (specification) | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 | 1.6 | 1.7 | 1.8 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, at the release's clock | slack >= 0 | +43.3 ps (func), +671 ps (shift) | +43.3 ps (func), +632 ps (shift) | +17.3 ps (func, at 1.1 GHz), +679 ps (shift) | +18.1 ps (func, at 1.1 GHz), +679 ps (shift) | +18.1 ps (func, at 1.1 GHz), +679 ps (shift) | +23.1 ps (func, at 1.1 GHz), +647.6 ps (shift) | +34.1 ps (func, at 1.1 GHz), +595.6 ps (shift) | +25.7 ps (func, at 1.1 GHz), +556.6 ps (shift) | +13.1 ps (func, at 1.2 GHz), +693.9 ps (shift) |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +2.6 ps (FF, both modes, at `scan_in[0]`) | +2.7 ps (FF, both modes, at `scan_in[0]`) | +9.4 ps (FF, both modes, at `scan_in[0]`) | +8.5 ps (FF, both modes, at `scan_in[0]`) | +8.9 ps (FF, both modes, at `scan_in[0]`) | +8.8 ps (FF, both modes, at `reg_addr[11]`) | +8.8 ps (FF, both modes, at `reg_wdata[23]`) | +6.6 ps (FF, both modes, at `scan_in[5]`) | +7.5 ps (FF, both modes, at a scan input) |
+| Sample input delay 350 ps, decision output delay 500 ps, register port 4.0 ns | in the SDC | sign-off sdc and slack pass | sign-off sdc and slack pass | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +159.4 ps | sign-off sdc and slack pass; decision outputs +156.6 ps | sign-off sdc and slack pass; decision outputs +132.2 ps | sign-off sdc and slack pass; decision outputs +98.8 ps |
+| Throughput | >= 960 decision words per 1000 cycles | 968 | 968 | 968 (8.8 GBd at 1.1 GHz) | 968 | 968 | 968 | 968 | 968 | 968 (9.31 GBd of kept symbols at 1.2 GHz) |
+| Sample pin to decision pin latency | <= 11 cycles | 10 | 10 | 10 (exactly 10, a goal of the grade) | 10 (exactly 10) | 10 (exactly 10) | 10 (exactly 10) | 10 (exactly 10) | 10 (exactly 10) | 10 (exactly 10) |
+| clk_core insertion delay, SRAM clock pins included | <= 350 ps | 177.0 to 253.0 ps | 177.0 to 253.0 ps | 179.4 to 253.7 ps | 179.4 to 253.8 ps | 179.4 to 253.8 ps | 180.6 to 251.6 ps | 190.4 to 263.1 ps | 189.5 to 256.4 ps (eleven SRAM clock pins) | 180.6 to 245.7 ps (eleven SRAM clock pins) |
+| clk_core skew | <= 80 ps | 76.0 ps (trunk report, derates included); 28.1 ps by sign-off's path measure | 76.0 ps; 28.1 ps | 74.3 ps; 26.3 ps | 74.4 ps; 26.5 ps | 74.4 ps; 26.5 ps | 71.0 ps; 23.3 ps | 72.7 ps; 26.6 ps | 66.9 ps; 18.9 ps | 65.1 ps; sign-off clock check passes |
+| Clock arrival at every regional gate | <= 140 ps | 30.5 to 31.2 ps | 30.5 to 31.2 ps | 30.4 to 31.1 ps | 30.5 to 31.2 ps | 30.5 to 31.2 ps | 30.3 to 31.0 ps | 30.8 to 31.3 ps | 30.6 to 31.3 ps | 30.9 to 31.6 ps |
+| Gate enables at each gate's own arrival | slack >= 0 | setup +142.6 ps, hold +346.2 ps (worst) | setup +130.0 ps, hold +347.9 ps (worst) | setup +74.9 ps, hold +328.0 ps (worst) | setup +74.7 ps, hold +329.8 ps (worst) | setup +74.7 ps, hold +329.8 ps (worst) | regional setup +87.0 ps, hold +345.5 ps; SRAM gates setup +102.4 ps, hold +223.2 ps (worst) | regional setup +147.7 ps, hold +337.6 ps; SRAM gates setup +169.3 ps, hold +228.8 ps (worst) | regional setup +116.5 ps, hold +393.2 ps; SRAM gates setup +50.1 ps, hold +249.8 ps (worst) | regional setup +87.0 ps, hold +377.3 ps; SRAM gates setup +25.3 ps, hold +230.7 ps (worst) |
+| clk_core flops behind a regional gate | >= 90% | 95.0% (6,331 of 6,663) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683; the 70 spare flops apart) | 94.7% (as 1.3) | 94.7% (6,331 of 6,683; the 70 spare flops apart) | 94.7% (6,331 of 6,683; the 58 spare flops apart) | 94.7% (6,337 of 6,690; the 62 spare flops apart) | 94.7% (6,337 of 6,690; the 62 spare flops apart) |
+| Full scan | every flop in a chain | 6,747 of 6,747 flops in 8 chains; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; the 70 spare flops stay outside the chains by design | 6,767 of 6,767; no spare flop used | 6,767 of 6,767; shift simulation passes; the 70 spare flops stay outside the chains | 6,767 of 6,767; shift simulation passes; the 58 spare flops stay outside the chains | 6,774 of 6,774; shift simulation passes; the 62 spare flops stay outside the chains | 6,774 of 6,774; shift simulation passes; the 62 spare flops stay outside the chains |
+| SLVT share of cells | <= 25% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% |
+| Starting utilization | 54% | 54.0% of the L-shaped core, outline frozen at 197.64 x 131.76 um | 54.1% (patched netlist), same outline | 54.4% (synthesis with the area goal), same outline | 54.4% (the 1.2 netlist), same outline | 54.4% (the 1.2 netlist), same outline | 54.4% (the 1.5 netlist), same outline | 65.14% of the smaller L (at least 65%, the one target 1.6 sets anew), outline 181.224 x 126.36 um | 65.80% of the 1.6 L (at least 65%), outline of 1.6 | 66.44% of the 1.7 L (at least 65%), outline of 1.7 |
+| Static IR drop per rail, fed at the M9 supply pins | <= 3% | VDD 0.89%, VSS 0.90% | VDD 0.89%, VSS 0.90% | VDD 0.97%, VSS 0.98% (SRAM power scaled to 1.1 GHz) | VDD 0.97%, VSS 0.98% | VDD 0.97%, VSS 0.98% | VDD 0.79%, VSS 0.79% | VDD 0.94%, VSS 0.58% | VDD 1.04%, VSS 0.68% (1.7.1 sign-off; measured beside the 1.7 sign-off before) | VDD 1.16%, VSS 0.75% |
+| DRC, LVS, routing | clean | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's; every changed-wire window drawn | pass, no marker beyond a stock block's; seeded draws in `runs/power-drc.rst` | pass, no marker beyond a stock block's; seeded draws in `runs/area-drc.rst` | pass, no marker beyond a stock block's; seeded draws in `runs/mem-drc.rst` | pass, no marker beyond a stock block's; seeded draws in `runs/speed-drc.rst` |
+| Size | about 50,000 cells (estimate) | 44,178 placed (38,913 synthesized) at QUAD_TERMS = 4, the nearest of 2 to 4 | 44,334 placed | 45,084 placed (39,967 synthesized) | 45,924 placed: 45,084 of 1.2 and 840 spare cells | 45,924 placed, the cells of 1.3; 9 spares in use | 46,176 placed: 45,336 and 840 spare cells (39,898 synthesized) | 47,231 placed: 46,535 and 696 spare cells (39,898 synthesized, the 1.5 netlist) | 47,578 placed: 46,834 and 744 spare cells (40,021 synthesized) | 49,327 placed: 48,583 and 744 spare cells (40,921 synthesized at 833 ps) |
 
 The 1.1 ECO's own targets, goals in `signoff/rxeq_framing.toml`:
 
@@ -194,6 +205,24 @@ The 1.7 derivative's own targets, goals in `signoff/rxeq_1100_mem.toml` and the 
 | SRAM gates' test enable | each SRAM clock pin pulses in shift with its chip enable low | passes on all 11; fails on a copy with one gate's SE tied low |
 | Repair buffers | recorded | 7,154 (7,228 in 1.6) |
 | DRC windows seen drawn | recorded | 137 of 247 in ten draws, every draw passing; 50 outside the notch not seen drawn (`runs/mem-drc.rst`) |
+
+The 1.8 grade's own targets, goals in `signoff/rxeq_1200.toml` and the review's rows Y1 to Y5:
+
+| Target | Limit | Measured |
+|---|---|---|
+| clk_core period | 833 ps | setup +13.1 ps (func, SS), hold +7.5 ps (FF); the first 833 ps layout, no lever taken (`runs/speed-layout.rst`) |
+| Power on the bench's workload at 833 ps (estimate, Y4) | <= 43.5 mW | 40.91 mW (37.42 mW for 1.7 at 909 ps); 35.2 pJ a decision word (35.1 pJ) |
+| Function (Y1) | that of 1.7 in every cycle | lockstep comparison: 0 mismatches at the ports, the banks' read data, the resolver's decisions of every word and the SRAMs on the bench's 12 runs and 2 random seeds of 4 million cycles with swaps between kernels that differ in every group; fails on a late register and on a late quadratic copy, the latter only in dropped decision words (`runs/speed-lockstep.rst`) |
+| Ports, pins, pin order, outline against 1.7 | unchanged | frozen check passes (ports, pins, pin order, outline) |
+| Skew room and SRAM gate enables (Y2) | shared, recorded | no gate hung later and no useful skew: 0 ps of the room spent by either; every SRAM gate enable meets setup at its own gate (+25.3 ps at worst); partner skew 8.5 to 14.1 ps |
+| Hold by mode after each SLVT or skew step (Y3) | reported at FF in both modes | +7.5 ps in func and in shift (no such step) |
+| SLVT leakage from the placed cell types (Y5) | recorded | 0 SLVT cells; 0.040 mW for all 49,327 standard cells at TT, about 0.18 mW more at a 25% SLVT share |
+| Starting utilization of the L | >= 65% | 66.44% (`make speed-outline`) |
+| Margins of 1.7 | recorded before and after | setup +13.1 ps (+25.7), FF hold +7.5 ps (+6.6), decision outputs +98.8 ps (+132.2), skew 65.1 ps (66.9), worst regional enable +87.0 ps (+116.5), worst SRAM gate enable +25.3 ps (+50.1) |
+| Spare groups | 1.3 pitch, count and any move past 2 um stated | 31 groups, 744 cells; group 04 2.27 um and group 00 2.18 um from their points (stage limit 3 um, `runs/speed-layout.rst`) |
+| SRAM gates' test enable | each SRAM clock pin pulses in shift with its chip enable low | passes on all 11; fails on a copy with one gate's SE tied low |
+| Bench at 833 ps | every test passes | 11 of 12; the swap test stops on its own plan (its SWAP write does not fit inside one block at 833 ps) and, with it, the coverage, mutant and gate-level runs: pending, see State |
+| DRC windows seen drawn | recorded | 137 of 247 in ten draws, every draw passing; 50 outside the notch not seen drawn (`runs/speed-drc.rst`) |
 
 Power on the bench's workload is 38.95 mW (1.0), 39.02 mW (1.1), 42.18 mW (1.2 at 1.1 GHz, no SLVT cell) 42.23 mW (1.3), 42.23 mW (1.4), 34.87 mW (1.5, with the SRAM gates; goal at most 38.0 mW) and 35.20 mW (1.6, in the smaller L). The power
 report gives the macros 30.00 mW of 1.0's figure: the specification's SRAM power, which adds up to 21 mW (four 256-word
@@ -294,7 +323,19 @@ Verilator, KLayout and the ASAP7 kit, and the synthesis, place-and-route, simula
   write slack on the 1.6 and 1.7 layouts; `make mem-lockstep` and `make mem-lockstep-bad` run the lockstep comparison
   with 1.6 and its fault cases. Any target of the 1.7 flow runs as `make mem-TARGET` (for example `make mem-place`).
 
-The test command is `make ci` (run by `.ci/run`; 13 minutes 33 seconds on this machine for its 18 steps in a clean clone at 29951f8, with a bare PATH and an empty HOME, beside the release run of 1.7; 13:24 of them in the steps). Its 18 steps run in seven groups side by side, each group
+- `make speed-handoff`: release 1.8 from an empty build folder: the 1.7 layout (for the frozen table) beside the 1.8
+  flow in its copy (synthesis to the spare stage, `make speed-layout`), the sign-off under the release bars on
+  `signoff/rxeq_1200.toml`, the margins and arrivals (`make speed-margins`), the power breakdown (`make
+  speed-breakdown`), every own check with the spare report and the 1.8 checks (`make speed-checks`: the outline, the
+  floorplan check's bad copy, the SRAM gate test over eleven SRAMs and its tied copy among them), and the views at 833
+  ps with their checks (`make speed-views`). It took 42 minutes on this machine beside other runs (speed-signoff run). `make
+  speed-record` renews the 1.8 record; `make speed-classes SPEED_STAGE=...` ranks the failing endpoints of a stage by
+  class with the stages on either side; `make speed-read-write` gives every bank's read and write slack on the 1.7 and
+  1.8 layouts; `make speed-leakage` the standard-cell leakage by threshold voltage; `make speed-lockstep` and `make
+  speed-lockstep-bad` run the lockstep comparison with 1.7 and its fault cases. Any target of the 1.8 flow runs as
+  `make speed-TARGET` (for example `make speed-place`).
+
+The test command is `make ci` (run by `.ci/run`; 13 minutes 33 seconds on this machine for its 21 steps in a clean clone at 5040bb5, with a bare PATH and an empty HOME, beside the 1.8 release run, two DRC draws and a sign-off of an earlier release; 13:26 of them in the steps). Its 21 steps run in nine groups side by side, each group
 in its own copy of the sources under `build/ci` with its own build folder, one group for every two cores, and each step
 keeps its log in `build/ci/logs`; a failing step fails the run, and the last lines list every step's result and time.
 The steps: the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement
@@ -309,7 +350,10 @@ equivalence of that netlist with the 1.5 RTL, `signoff run --early` on it, `sign
 `signoff/rxeq_1100_power.toml` and the short lockstep comparison, and for release 1.6 the outline, its flow through
 global placement with the floorplan check, the equivalence of that netlist with the RTL, `signoff run --early` on the
 placed layout and `signoff run --only lock,design,bench` on `signoff/rxeq_1100_area.toml`, and for release 1.7 the same
-on `signoff/rxeq_1100_mem.toml` with the 1.7 outline check, and the short lockstep comparison with 1.6.
+on `signoff/rxeq_1100_mem.toml` with the 1.7 outline check, and the short lockstep comparison with 1.6, and for
+release 1.8 the same on `signoff/rxeq_1200.toml` with the outline check on the 1.8 netlist, and the short lockstep
+comparison with 1.7 (six bench runs, the swap run among them, and a short random run with swaps). The 1.8 bench step
+gives SIGNOFF PARTIAL with the swap test open on its pending row.
 
 ## State
 
@@ -320,7 +364,8 @@ Figures in this README come from the runs it names: 1.0 from signoff-closure (co
 434dc30 and the release run at 1597e47), 1.6 from area-layout, area-record, area-signoff and area-drc (the layout of
 a831b32 and the release run at d3ba1fb), 1.7 from mem-layout, mem-power, mem-lockstep, mem-record, mem-signoff and
 mem-drc (the layout of 2362baa and the release run at 29951f8), 1.7.1 from the 1.7.1 record and release runs in
-mem-signoff (a92c1e5 and 7179eb4). `doc/release.rst` describes the nine releases. RTL was frozen at commit 5723790 and
+mem-signoff (a92c1e5 and 7179eb4), 1.8 from speed-layout, speed-record, speed-signoff, speed-lockstep and speed-drc
+(the record at f28f3de and the release run at c4ad3bb). `doc/release.rst` describes the ten releases. RTL was frozen at commit 5723790 and
 changed once after that, at 2086ec0, for the hand-off review's full-scan finding (`doc/design_review.rst`, H1). Release 1.1
 changes RTL only through the patch `eco/framing/rtl.patch`, releases 1.2 and 1.3 not at all, release 1.4 only through
 `eco/stop/rtl.patch`, for the plan's release 1.4 section and the design review's rows U1 to U3, and release 1.5 only
@@ -352,6 +397,29 @@ this layout (`make mem-trace`, `runs/mem-signoff.rst`) take apart the snapshot h
 wire) and show that 1.7's read and write table was timed without wires, which alone made the flow's timer rank the
 kernel store's read-to-write path between 1.6 and 1.7 the other way round from the sign-off; with extracted wires the
 two agree (1.7 +20.2 ps in the flow's timer, +25.2 ps in the sign-off). That table's figures do not stand.
+
+Release 1.8: the layout of the 1.7 RTL at 833 ps met every timing, clock, power, IR and layout target of the grade on
+the first run, with no lever of the plan taken (`runs/speed-layout.rst`). The record run (`make speed-record` at
+f28f3de) passed 25 checks, and failed bench, coverage, mutants and the gate-level runs on one cause: the bench's swap
+test stops on its own plan at 833 ps ("the request cannot be placed"), because its SWAP register write, requested four
+core cycles into a 66-word block, must end before the next block starts, and the register port's handshake through its
+synchronizers at 100 MHz takes longer than the 62 core cycles that are left at this period (they last 56.4 ns at
+909 ps, 51.6 ns at 833 ps). The bench stays as it is for this grade, so these four items stand in `signoff/pending`
+and the sign-off under the release bars fails on them; the same test passes on the identical RTL at 909 ps, and the
+lockstep comparison with 1.7 and the sign-off's equivalence check cover the function. The release run (`make
+speed-handoff` in a clean clone at c4ad3bb) gave SIGNOFF FAIL under the release bars on those four items alone, 26
+checks passing (record among them), with every own check and view check passing and the record's DEF and netlist
+rebuilt byte for byte. Release 1.8 is therefore not signed off; SIGNOFF PASS for it waits on a bench whose swap test
+can place its request at 833 ps.
+
+Since 1.7, the Makefile includes `speed/speed.mk`, CI runs the 1.8 steps in two more groups, and `mem/mem.mk` gained
+the 1.7.1 trace and lost the stand-in measurement; no file of the 1.0 to 1.7 layouts changed. In a clone at c950ca5,
+whose files of 1.0 to 1.7 are those of HEAD, `make area-src`, `make stop-synth`, `make final`, `make framing-final`,
+`make grade-stop-final`, `make power-layout`, `make area-layout` and `make mem-layout` rebuilt 1.0 to 1.7 from an empty
+build folder, and `signoff run` gave 1.7.1's, 1.6's, 1.5's, 1.4's, 1.3's, 1.2's and 1.1's SIGNOFF PASS under the release
+bars (30 checks each, lock and record passing) and 1.0's SIGNOFF PASS (29 checks, lock and record passing), one sign-off at a time, with every own check of each
+passing. The DEF files and netlists of 1.0 to 1.7 are byte-identical to those of the earlier rebuilds
+(`runs/speed-signoff.rst`).
 
 Since 1.6, the Makefile includes `mem/mem.mk`, CI runs the 1.7 steps in two more groups, one group for every two
 cores, and the 1.6 sign-off record's Not checked list gives the 1.6 die's DRC windows; no file of 1.0 to 1.6 changed.
