@@ -52,8 +52,8 @@ plan leaves no room for a faster core clock. The coverage run, the mutant check'
 the gate-level runs on both netlists include the same test and stop the same way.
 
 The bench, its patches, models and vectors stay as they are for this grade, so the four items stand in
-``signoff/pending`` with this reason, and the sign-off gives SIGNOFF OPEN in the working tree and SIGNOFF FAIL under the
-release bars. What stands in for them:
+``signoff/pending`` with this reason (written after the record run, which therefore gave FAIL rather than OPEN; CI's
+bench step now reports the swap test open on its row), and the sign-off fails on them under the release bars. What stands in for them:
 
 * The RTL of 1.8 is that of 1.7 byte for byte (``diff -r`` of the two copies' ``rtl/``, ``tb/`` and ``tests/``), and
   the 1.7.1 release run passed bench, coverage (line and toggle), mutants (29 of 30 and 19 of 20) and the gate-level
