@@ -83,13 +83,17 @@ QUAD_TERMS = 3 are -7, -54, 257, 14, -48, -1 and 2 for the taps and -22, -1 and 
 Tracking
 --------
 
-``python3 model/tracking.py`` trains a kernel as above, then runs the adaptation engine and the histogram unit for 12 rounds while
-the channel drifts. Over the run 0.08 of the pulse moves from the second post-cursor to the first, which keeps the sum of the
-pulse and so the best eye that the equalizer can reach. Firmware uses CAPTURE.INDEX = 5, N = 32, ADAPT.MU_SHIFT = 0,
-HIST.UPDATES = 511 and HIST.MIN_COUNT = 16, so one round of each engine falls in every 32 blocks, and swaps set 1 in after each
-round. The eye opening is the smallest gap, over the previous symbol and the three thresholds, between the 99th percentile of y
-at one level and the 1st percentile at the next. The same run with the engines off gives the fixed-kernel columns. The table
-shows every second round and the last.
+``python3 model/tracking.py`` trains a kernel as above, then runs the adaptation engine and the histogram unit for 12 rounds
+while the channel drifts. Over the run 0.08 of the pulse moves from the second post-cursor to the first, which keeps the sum of
+the pulse and so the best eye that the equalizer can reach. Firmware uses CAPTURE.INDEX = 5, N = 32, ADAPT.MU_SHIFT = 0,
+HIST.UPDATES = 511 and HIST.MIN_COUNT = 16. Firmware swaps set 1 in once both ROUNDS.ADAPT and ROUNDS.HIST have moved, because a
+swap abandons a histogram bank's processing, which takes longer than an adaptation round at N = 32, and a swap after every
+adaptation round would keep the levels from ever updating. At these settings the block reaches that point about 70 blocks after
+a swap (the clear after the swap, 32 blocks of counting and about 2,130 cycles of processing). The table's figures come from the
+word-level model, whose engines finish at once, so there one round of each engine falls in every 32 blocks. The eye opening is
+the smallest gap, over the previous symbol and the three thresholds, between the 99th percentile of y at one level and the 1st
+percentile at the next. The same run with the engines off gives the fixed-kernel columns. The table shows every second round and
+the last.
 
 =====  =======  ======  =====  ==========  ============  =========
 Round  Symbols  Errors  Eye    Level span  Fixed errors  Fixed eye

@@ -133,8 +133,10 @@ A write to SWAP with bit 31 set asks for a swap to set S = SWAP[2:0].
    quadratic coefficients and level table); every earlier word uses the old one. The active registers equal the shadow registers
    from then on. EVENTS.SWAP_TAKEN is set and STATUS.KERNEL_VALID becomes 1.
 4. The controller then copies the eight words of set S, whole, to set 0 (if S is not 0) and to set 1 (if S is 2 to 7), so that set 0
-   equals the active kernel and adaptation continues from a saved set once it is swapped in. Engine updates of the kernel store
-   wait while a swap is in progress, so set S cannot change between the load and the copy.
+   equals the active kernel and adaptation continues from a saved set once it is swapped in. The kernel store grants the
+   engines no access, read or write, while a swap is in progress, so an engine round that starts then waits whole, reading no
+   level and writing no gradient entry until the swap ends. A register write can still change set S, and the copy takes set S
+   as it then stands, so firmware does not write set S while STATUS.SWAP_BUSY is 1.
 5. Every swap taken discards the data gathered under the old kernel: snapshot banks are emptied (their contents stay readable), an
    adaptation round in progress is abandoned between phases (a phase update that the kernel store has accepted is completed), and
    the histogram unit clears both banks and starts counting again. STATUS.SWAP_BUSY clears when the writes of step 4 are done.
@@ -186,7 +188,10 @@ later always leaves MISFRAMED set, one at edge c + 2 or earlier is always cleare
 
 A write to CTRL takes effect at the same edge as a write to EVENTS, c + 3, or c + 4 where the synchronizer resolves late.
 An input word sampled at that edge or later is accepted or dropped under the new SAMPLE_EN, and every earlier word under
-the old one.
+the old one. Capture and counting decide on a word as it leaves the pipeline, so the other enables reach back to earlier
+words. After CAPTURE_EN is set, words sampled at edge c - 4 or later are captured, and after it is cleared no word sampled
+at c - 5 or later is. After HIST_EN is cleared, no update is made for a word sampled at c - 7 or later. Each of these edges
+is one later where the synchronizer resolves late.
 
 =========  ===========  =====  ===========  =====================================================================
 Address    Name         Type   Reset        Fields
@@ -295,10 +300,15 @@ reset, after a swap and whenever CTRL.CAPTURE_EN is set from 0, both banks are e
 
 Burst capture. A write to BURST with bit 31 set arms a burst of BURST.LENGTH + 1 words (1 to 256) into bank BURST.BANK. It is
 refused, with EVENTS.BURST_REFUSED, while CTRL.CAPTURE_EN or CTRL.ADAPT_EN is 1 or a burst is active. The burst starts with the
-next accepted ``smp_start`` word and stores each accepted word, warm-up words included, as one entry: entry i holds [47:0] the
-samples and [63:48] the decision word of the i-th word. With 66-word blocks sent back to back, entries 0, 66, 132 and 198 are
-``smp_start`` words, and the entry before each of them is not its history. A swap taken during a burst does not affect it. When the last word is stored, STATUS.BURST_ACTIVE clears
-and EVENTS.BURST_DONE is set. A write to BURST with bit 30 set cancels an armed or active burst; the entries written so far stay.
+first accepted ``smp_start`` word sampled at edge c - 4 of the arming write or later (c - 3 where the synchronizer resolves
+late, edge c as in Misframed blocks), which can be a word accepted before the write reached the core, and stores each accepted
+word, warm-up words included, as one entry: entry i holds [47:0] the samples and [63:48] the decision word of the i-th word.
+With 66-word blocks sent back to back, entries 0, 66, 132 and 198 are ``smp_start`` words, and the entry before each of them is
+not its history. A swap taken during a burst does not affect it. When the last word is stored, STATUS.BURST_ACTIVE clears and
+EVENTS.BURST_DONE is set. A write to BURST with bit 30 set cancels an armed or active burst. The entries already stored stay,
+and the words accepted but not yet stored are dropped, so a burst whose last word is among them ends without EVENTS.BURST_DONE.
+Every write to BURST writes LENGTH and BANK, a refused arm and a cancel included, while an armed or active burst keeps the
+length and bank it was armed with.
 
 While a burst is armed or active, a register access to either snapshot window completes at once: reads return zero, writes are
 ignored, and EVENTS.WINDOW_REFUSED is set. This keeps the register port free when the sample stream stops during a burst.
@@ -306,7 +316,9 @@ ignored, and EVENTS.WINDOW_REFUSED is set. This keeps the register port free whe
 Adaptation engine
 -----------------
 
-With CTRL.ADAPT_EN = 1 the engine takes each full snapshot bank in turn, and runs one round on it. N = CAPTURE.SNAPSHOTS + 1.
+With CTRL.ADAPT_EN = 1 the engine takes each full snapshot bank in turn, and runs one round on it. N = CAPTURE.SNAPSHOTS + 1,
+read when the round starts. A bank is full at the capture that brings it to CAPTURE.SNAPSHOTS + 1 snapshots or more, so
+firmware changes CAPTURE.SNAPSHOTS only while both snapshot banks are empty.
 
 1. It reads the eight words of the working set (set 1) for the level table L1 and, per phase, the taps and quadratic coefficients
    of that phase (top 10 bits, as in the equalizer).
@@ -331,9 +343,10 @@ Histograms and levels
 ---------------------
 
 Setting CTRL.HIST_EN from 0 (and every swap taken while it is 1) clears both histogram banks; STATUS.HIST_CLEARING is 1 meanwhile.
-Counting then starts in bank 0, with the first kept word after the clearing is complete. Counting uses kept words only, in
-order. Every fourth kept word after counting starts (the 1st,
-5th, 9th, and so on) gives one update, for the phase p of a counter that starts at 0 and steps by one (mod 8) with every update, taken or dropped.
+Counting then starts in bank 0 at the edge at which HIST_CLEARING falls, with the first kept word that leaves the pipeline from
+that edge on. That word was sampled up to nine edges earlier, so words sampled while HIST_CLEARING still reads 1 can be counted.
+Counting uses kept words only, in order. Every fourth kept word after counting starts (the 1st, 5th, 9th, and so on) gives one
+update, for the phase p of a counter that starts at 0 and steps by one (mod 8) with every update, taken or dropped.
 The update takes y and the decisions d[j-1], d[j] of that word's phase p, the bin b = clamp((y >>> 3) + 32, 0, 63), and the pair
 i = 4 * d[j-1] + d[j]. Entry 16 * i + (b >> 2) of the counting bank holds four 16-bit counts, bin b in bits [16*(b mod 4)+15 :
 16*(b mod 4)]; that count increments and saturates at 65535.
@@ -388,6 +401,8 @@ k holding bits [32k+31:32k]. A write to word k < n-1 goes to a staging register.
 staging words with this one, to the memory. A read of word 0 reads the whole entry from the memory into a read latch and returns
 its word 0; a read of word k > 0 returns word k of the latch and does not read the memory. So both halves of an entry are always
 consistent, provided firmware reads word 0 first and writes the last word last. Gradient entries are one word and need neither.
+A gradient read also loads the read latch: word 1 becomes zero, and words 2 to 7 keep the last kernel entry read. A read of
+word k > 0 that does not follow a read of word 0 of its own entry returns that latch word.
 
 A register access to a memory waits for the next cycle that the memory's engine leaves free. Every engine leaves at least one
 cycle in four free, so an access waits a few core cycles at most. Where a register write and an engine update meet on one entry,
@@ -400,10 +415,11 @@ Register port protocol
 The register port is a four-phase handshake on clk_reg. The requester drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and
 raises ``reg_req``, holds them until ``reg_ack`` rises, then drops ``reg_req``; the block drops ``reg_ack`` after it sees
 ``reg_req`` low. The block takes ``reg_write``, ``reg_addr`` and ``reg_wdata`` once, on the clk_reg edge at which it accepts the
-request, and a later change on them has no effect on that access. That edge is the first one outside a register-domain reset that
-samples ``reg_req`` high, or the one after it when ``reg_ack`` fell on the edge before. Read data is valid while ``reg_ack`` is
-high. The request crosses to clk_core through a two-stage synchronizer, the core performs the access, and the acknowledge returns
-through a second one: an access to a register takes about 4 clk_reg cycles plus 4 clk_core cycles.
+request, and a later change on them has no effect on that access. That edge is the first one outside a register-domain reset
+that samples ``reg_req`` high with ``reg_ack`` low, and no earlier than the third edge after the one at which ``reg_ack`` rose
+for the previous access. Read data is valid while ``reg_ack`` is high. The request crosses to clk_core through a two-stage
+synchronizer, the core performs the access, and the acknowledge returns through a second one: an access to a register takes
+about 4 clk_reg cycles plus 4 clk_core cycles.
 
 Resets
 ------

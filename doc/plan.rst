@@ -101,8 +101,8 @@ Memory budgets:
 * Adaptation: per phase, 2N reads plus one read in four left free, about 342 cycles at N = 128, or 2,740 for a round with the
   kernel reads and writes. That is well inside the 8,448 cycles in which the other bank fills.
 * Histogram: one read and one write every fourth kept word; at one word per cycle that is two of four cycles.
-  Median extraction of a bank is 16 pairs x (16 reads + 16 read-then-clear pairs), about 1,100 cycles with free cycles, much less
-  than the 262,144 cycles that a full bank of 65,536 updates takes to fill.
+  Median extraction makes two passes of 66 cycles over each of the 16 pairs, about 2,130 core cycles a bank with the level
+  writes, much less than the 262,144 cycles that a full bank of 65,536 updates takes to fill.
 * Kernel store: a swap is 8 reads, then up to 8 reads and 16 writes. An adaptation round is 8 reads for the levels, 8 for the
   taps, and 8 read-then-write updates; a level update is 8 read-then-write pairs.
 

@@ -177,8 +177,8 @@ mutant:
 The last check needs the core reset. Outside it the core copies the held bus within a few core cycles of the accepting edge,
 before the requester can change it, so the mutant has no effect at the ports. On a copy of the RTL with that mutant
 (``rxeq_regfront.sv`` line 33) put in by hand, the ``resets`` run stops with CAPTURE read as ``00007f00`` and ADAPT as
-``00000003``. The bus is changed only after a request that the first edge sampling ``reg_req`` high accepts. A request raised
-right after ``reg_ack`` falls, which is accepted one edge later, is not driven with a changed bus.
+``00000003``. The bus is changed only after a request that the first edge sampling ``reg_req`` high accepts, and not after a
+request raised right after ``reg_ack`` falls.
 
 A fault put into a copy of the RTL, a round that a swap does not abandon, was caught by ``rounds`` (the round after the swap
 wrote the other gradient bank).
