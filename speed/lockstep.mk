@@ -2,16 +2,32 @@
 # The runner, the renaming script, the random harness, the settings and the run macro come from power/lockstep.mk,
 # which is included before this file.
 SPEED_LOCKSTEP := $(SPEED)/lockstep
-SPEED_LOCKSTEP_CASES := $(SPEED_SRC)/tests/cases
 SPEED_LOCKSTEP_WRAPPER := speed/lockstep/rxeq_lockstep.sv
-SPEED_LOCKSTEP_BENCH := $(SPEED_SRC)/tb/rxeq_tb_pkg.sv $(SPEED_SRC)/tb/rxeq_tb.sv
+
+# RELEASE 1.8 SOURCES
+# The comparison is that of release 1.8, whose sources are the 1.7 copy with speed/1_period.patch alone. The later
+# patches of speed/ change the core register block and its tests, which this comparison does not cover.
+SPEED_RELEASE_PATCHES := speed/1_period.patch
+SPEED_RELEASE := $(SPEED_LOCKSTEP)/release
+SPEED_RELEASE_SRC := $(SPEED_RELEASE)/src
+SPEED_LOCKSTEP_CASES := $(SPEED_RELEASE_SRC)/tests/cases
+SPEED_LOCKSTEP_BENCH := $(SPEED_RELEASE_SRC)/tb/rxeq_tb_pkg.sv $(SPEED_RELEASE_SRC)/tb/rxeq_tb.sv
+
+$(SPEED_RELEASE)/design.json: $(MEM)/design.json $(SPEED_RELEASE_PATCHES)
+	@rm -rf $(SPEED_RELEASE_SRC)
+	@mkdir -p $(SPEED_RELEASE_SRC)
+	@tar -C $(MEM_SRC) --exclude ./build --exclude __pycache__ -cf - . | tar -C $(SPEED_RELEASE_SRC) -xf -
+	@for patch in $(SPEED_RELEASE_PATCHES); do \
+	  patch -d $(SPEED_RELEASE_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@cp $(SPEED_RELEASE_SRC)/design.json $@
 
 # RENAMED COPIES
 $(SPEED_LOCKSTEP)/r17/files.f: $(MEM)/design.json power/lockstep/rename.py
 	@python3 power/lockstep/rename.py $(MEM_SRC) _r17 $(SPEED_LOCKSTEP)/r17
 
-$(SPEED_LOCKSTEP)/r18/files.f: $(SPEED)/design.json power/lockstep/rename.py
-	@python3 power/lockstep/rename.py $(SPEED_SRC) _r18 $(SPEED_LOCKSTEP)/r18
+$(SPEED_LOCKSTEP)/r18/files.f: $(SPEED_RELEASE)/design.json power/lockstep/rename.py
+	@python3 power/lockstep/rename.py $(SPEED_RELEASE_SRC) _r18 $(SPEED_LOCKSTEP)/r18
 
 # FAULTY COPIES
 # late_register: the phase filters' output register takes its value a cycle late. late_copy: the quadratic
@@ -19,12 +35,12 @@ $(SPEED_LOCKSTEP)/r18/files.f: $(SPEED)/design.json power/lockstep/rename.py
 # old quadratic set; it reaches the ports only through the decision feedback, and the resolver's compare catches it.
 SPEED_LOCKSTEP_FAULTS := late_register late_copy
 
-$(patsubst %,$(SPEED_LOCKSTEP)/r18_%/files.f,$(SPEED_LOCKSTEP_FAULTS)): $(SPEED_LOCKSTEP)/r18_%/files.f: $(SPEED)/design.json \
+$(patsubst %,$(SPEED_LOCKSTEP)/r18_%/files.f,$(SPEED_LOCKSTEP_FAULTS)): $(SPEED_LOCKSTEP)/r18_%/files.f: $(SPEED_RELEASE)/design.json \
   power/lockstep/rename.py speed/lockstep/%.patch
 	@rm -rf $(SPEED_LOCKSTEP)/$*_src
 	@mkdir -p $(SPEED_LOCKSTEP)/$*_src/tb
 	@cp -r $(MEM_SRC)/rtl $(SPEED_LOCKSTEP)/$*_src/
-	@cp -r $(SPEED_SRC)/tb/models $(SPEED_LOCKSTEP)/$*_src/tb/
+	@cp -r $(SPEED_RELEASE_SRC)/tb/models $(SPEED_LOCKSTEP)/$*_src/tb/
 	@patch -d $(SPEED_LOCKSTEP)/$*_src -p1 -s --no-backup-if-mismatch < speed/lockstep/$*.patch \
 	  || { echo "FAIL: speed/lockstep/$*.patch does not apply"; exit 1; }
 	@python3 power/lockstep/rename.py $(SPEED_LOCKSTEP)/$*_src _r18 $(SPEED_LOCKSTEP)/r18_$*
@@ -54,11 +70,11 @@ speed-lockstep-random-short: speed-lockstep-copies
 
 # Every step runs even after a failure, and the last line counts them. The copies are made once, before the first
 # step, so that every run of one call compares the same sources even while the tree changes.
-SPEED_LOCKSTEP_SAME_SOURCES = -o $(SPEED)/design.json -o $(MEM)/design.json
+SPEED_LOCKSTEP_SAME_SOURCES = -o $(SPEED_RELEASE)/design.json -o $(MEM)/design.json
 SPEED_LOCKSTEP_STEPS := $(addprefix speed-lockstep-bench-,$(LOCKSTEP_TESTS)) $(addprefix speed-lockstep-random-,$(LOCKSTEP_SEEDS))
 SPEED_LOCKSTEP_SHORT_STEPS := $(addprefix speed-lockstep-bench-,$(LOCKSTEP_SHORT_TESTS)) speed-lockstep-random-short
 
-speed-lockstep: $(SPEED)/design.json $(MEM)/design.json
+speed-lockstep: $(SPEED_RELEASE)/design.json $(MEM)/design.json
 	@$(MAKE) --no-print-directory speed-lockstep-copies
 	@failed=0; \
 	for step in $(SPEED_LOCKSTEP_STEPS); do \
@@ -67,7 +83,7 @@ speed-lockstep: $(SPEED)/design.json $(MEM)/design.json
 	echo "$$failed failed"; \
 	test $$failed -eq 0
 
-speed-lockstep-short: $(SPEED)/design.json $(MEM)/design.json
+speed-lockstep-short: $(SPEED_RELEASE)/design.json $(MEM)/design.json
 	@$(MAKE) --no-print-directory speed-lockstep-copies
 	@failed=0; \
 	for step in $(SPEED_LOCKSTEP_SHORT_STEPS); do \
@@ -79,7 +95,7 @@ speed-lockstep-short: $(SPEED)/design.json $(MEM)/design.json
 # FAIL ONCE
 # The comparison must fail on each faulty copy, on a mismatch and not for another reason, and on values with no unknown
 # bit: a late copy at the first swap after power-up meets unset coefficients, and an unknown there alone proves little.
-speed-lockstep-bad: $(SPEED)/design.json $(MEM)/design.json
+speed-lockstep-bad: $(SPEED_RELEASE)/design.json $(MEM)/design.json
 	@failed=0; \
 	for fault in $(SPEED_LOCKSTEP_FAULTS); do \
 	  $(MAKE) --no-print-directory $(SPEED_LOCKSTEP_SAME_SOURCES) speed-lockstep-bad-$$fault || failed=$$((failed + 1)); \
