@@ -127,7 +127,9 @@ Swap
 
 A write to SWAP with bit 31 set asks for a swap to set S = SWAP[2:0].
 
-1. If a swap is already in progress (STATUS.SWAP_BUSY), the request is refused: nothing changes and EVENTS.SWAP_REFUSED is set.
+1. If a swap is in progress (STATUS.SWAP_BUSY after edge c + 3 of the write, or c + 4 where the synchronizer resolves late,
+   edge c as in Misframed blocks), the request is refused: nothing changes, SWAP.SET included, and EVENTS.SWAP_REFUSED is set.
+   Otherwise SWAP.SET takes S.
 2. Otherwise the kernel store controller reads the eight words of set S into the shadow registers, then sets STATUS.SWAP_READY.
 3. The next accepted word that carries ``smp_start`` takes the swap. That word and every later word use the new kernel (taps,
    quadratic coefficients and level table); every earlier word uses the old one. The active registers equal the shadow registers
@@ -434,7 +436,11 @@ Core reset alone (``rst_core_n`` low). The core's control state is cleared: CTRL
 configuration registers and counters take their reset values; history and last decision are zero; no set is loaded; snapshot
 banks are empty, the adaptation engine idle, the histogram banks need clearing before use. SRAM contents, the shadow and the
 active coefficient registers are kept. ``dec_valid`` is 0. Input words are dropped. A register access is held: ``reg_ack`` stays
-low until the core is out of reset, and the access is then performed.
+low until the core is out of reset, and the access is then performed. An access that the core answered by edge 3 keeps that
+answer where its acknowledge has already reached the register front end, and ``reg_ack`` can then rise after a short reset.
+Otherwise it is held in the same way, and performed again once the core is out of reset and no earlier than 30 core edges
+after edge 4, when a front end that caught the acknowledge has taken the answer. The read data are always those of the
+access that is answered, and a write answered at the port is not performed again.
 
 Register-domain reset alone (``rst_reg_n`` low). The register front end returns to idle, and ``reg_ack`` and ``reg_rdata`` are 0.
 The core drops the answer of an access in flight; a write in flight may or may not have been performed. The core is otherwise

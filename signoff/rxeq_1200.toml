@@ -76,3 +76,19 @@ reason = "outside reset pins, asynchronous to both clocks, each sampled by a two
 start = "build/mem/src/build/rxeq/spare/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.8 drops into the slot of 1.7 in the chip top, with new timing models and an 833 ps clock"
+
+
+# RELEASE 1.8.1
+# The bench's tests of a SWAP request at the end of a copy (gap run) and of a core reset against register accesses
+# (resets run) must fail on the RTL of 1.8, which the copy holds when it is made without speed/3_rtl.patch.
+[[fault]]
+name = "unmended_swap"
+patch = "speed/faults/unmended.patch"
+build = "make speed-src"
+fails = "bench:run/test=gap,cases=cases"
+
+[[fault]]
+name = "unmended_reset"
+patch = "speed/faults/unmended.patch"
+build = "make speed-src"
+fails = "bench:run/test=resets,cases=cases"

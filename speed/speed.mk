@@ -1,7 +1,8 @@
-# RELEASE 1.8: A 1200 MHZ SPEED GRADE OF THE 1.7 DERIVATIVE, IN THE SLOT OF 1.7
+# RELEASES 1.8 AND 1.8.1: A 1200 MHZ SPEED GRADE OF THE 1.7 DERIVATIVE, IN THE SLOT OF 1.7
 # The patches in speed/ are applied to a copy of the release 1.7 sources (the 1.0 files with the patches of 1.1, the
 # grade, 1.4, 1.5, 1.6 and 1.7), so that every file of releases 1.0 to 1.7 stays as it is. The first sets clk_core to
-# 833 ps in the constraints and the design description; the others hold the grade's own changes. The whole flow, from
+# 833 ps in the constraints and the design description (release 1.8). The second adds the bench's tests of the core
+# register block's SWAP and reset handling, and the third mends that block (release 1.8.1). The whole flow, from
 # synthesis to the spare stage, runs in that copy from its own Makefile: make speed-place, make speed-spare-final. Its
 # build folder is kept when the sources are copied again, and its stages are redone by their content hashes.
 SPEED := build/speed
@@ -80,9 +81,10 @@ speed-outline: $(SPEED)/design.json
 	    grep -q "^FAIL" $(SPEED)/outline.log || echo "FAIL: the outline script stopped (see $(SPEED)/outline.log)"; exit 1; fi
 
 # LAYOUT WITH SPARE CELLS
-# As in 1.7, group 00 at the south-west corner and group 04 in the dense adaptation rows find free sites up to 2.3 um
-# from their points, so the stage's move limit is 3 um here; the run record names them.
-SPEED_SPARE_ARGS := SPARE_MOVE_LIMIT=3
+# Group 21 finds free sites for its cells only 4.1 um from its point, among the north copy's coefficient registers, so
+# the stage's move limit is 4.5 um here (3 um in 1.7 and 1.8). The rule that the limit guards is the spare report's:
+# every row lies within 22 um of a group's centre. The run record names the group.
+SPEED_SPARE_ARGS := SPARE_MOVE_LIMIT=4.5
 
 .PHONY: speed-layout
 speed-layout: $(SPEED)/design.json
@@ -276,3 +278,19 @@ speed-read-write-run:
 	@n=$$(grep -c "^ReadWrite" $(SPEED)/read_write_$(SPEED_RW_RELEASE).log); test $$n -eq 5 \
 	  || { echo "FAIL: $$n of 5 banks reported for $(SPEED_RW_RELEASE)"; exit 1; }
 	@grep "^ReadWrite" $(SPEED)/read_write_$(SPEED_RW_RELEASE).log | sed "s/^ReadWrite/ReadWrite $(SPEED_RW_RELEASE)/"
+
+# THE BENCH AT 909 PS
+# The 1.8.1 copy's bench, coverage and mutant check at the 909 ps of 1.7, where the bench's swap test can place its
+# request. It stands beside the pending rows of the 833 ps sign-off and is not a sign-off of its own.
+SPEED_909 := $(SPEED)/at909
+SPEED_909_CHECKS ?= design,bench,coverage,mutants
+
+.PHONY: speed-bench-909
+speed-bench-909: $(SPEED)/design.json
+	@rm -rf $(SPEED_909)
+	@mkdir -p $(SPEED_909)
+	@python3 -c "import json; d = json.load(open('$(SPEED)/design.json')); \
+	  d['clocks'][0].update(period_ns=0.909, target_ns=0.909); json.dump(d, open('$(SPEED_909)/design.json', 'w'), indent=2)"
+	@sed -e 's#^include = .*#include = "signoff/$(TOP)_1100_mem.limits.toml"#' -e 's#^design = .*#design = "$(SPEED_909)/design.json"#' \
+	  signoff/$(TOP)_1200.toml > $(SPEED_909)/$(TOP).toml
+	signoff run $(SPEED_909)/$(TOP).toml --only $(SPEED_909_CHECKS) -j 4 --out $(SPEED_909)/signoff
