@@ -550,3 +550,13 @@ place-and-route tool's own timer on placement parasitics, ideal clocks before th
      - n/a
      - n/a
      - 0 (137 of 247 windows drawn in ten draws)
+   * - `speed-mend <speed-mend.rst>`_ (release 1.8.1, ``make speed-record``, SIGNOFF OPEN on the four pending items of the bench's swap test)
+     - 09cfd98
+     - GDS, sign-off
+     - 49,150 (744 spares)
+     - 7,090
+     - +7.7 (sign-off, SS)
+     - 0
+     - +8.6 (sign-off, FF)
+     - n/a
+     - 0 (140 of 247 windows drawn in nine draws)

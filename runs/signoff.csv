@@ -114,19 +114,19 @@ rxeq_1100_stop,wire_length_um,371599
 rxeq_1200,bench_cycles,17434
 rxeq_1200,bench_decisions_per_kcycle,968
 rxeq_1200,bench_latency_cycles,10
-rxeq_1200,cell_area_um2,7095.4
+rxeq_1200,cell_area_um2,7090.49
 rxeq_1200,core_area_um2,22239.7
 rxeq_1200,die_area_um2,22899.5
 rxeq_1200,excepted_endpoints,332
 rxeq_1200,exceptions,26
-rxeq_1200,hold_slack_ns,0.007487
+rxeq_1200,hold_slack_ns,0.008618
 rxeq_1200,max_delays_ns,1.833
 rxeq_1200,period_ns,0.833
-rxeq_1200,power_mw,40.9057
-rxeq_1200,setup_slack_ns,0.01308
-rxeq_1200,synth_cells,40921
-rxeq_1200,timed_endpoints,29060
-rxeq_1200,wire_length_um,423255
+rxeq_1200,power_mw,41.0928
+rxeq_1200,setup_slack_ns,0.007668
+rxeq_1200,synth_cells,41034
+rxeq_1200,timed_endpoints,29096
+rxeq_1200,wire_length_um,423481
 rxeq_framing,bench_cycles,15740
 rxeq_framing,bench_decisions_per_kcycle,968
 rxeq_framing,bench_latency_cycles,10
