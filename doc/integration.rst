@@ -588,3 +588,45 @@ Arc                                   Clock        1.7 (ps)               1.8 (p
 ====================================  ===========  =====================  =====================
 
 Every arc differs, so a top that holds 1.7 and 1.8 slices reads the views of the one it places.
+
+Release 1.8.1
+-------------
+
+Release 1.8.1 is release 1.8 with the core register block's two mends, on a new layout in the same slot: the same
+outline, ports, pin shapes and pin order, the same budgets at the ports, and new timing models. A top sees one change
+of behaviour at the register port: an access whose answer a core reset withdraws is either taken with that answer or
+performed again once the core is out of reset, no earlier than 30 core edges after edge 4 of the reset, so after a
+short reset ``reg_ack`` can rise up to 30 core edges later than in 1.8 (specification, Resets). A SWAP request is
+refused or taken as a whole.
+
+What changes against 1.8 (speed-mend record run):
+
+=========================================  ====================  ====================  ===============================
+Figure                                     1.8                   1.8.1                 Source
+=========================================  ====================  ====================  ===============================
+Power of a slice on the workload           40.91 mW              41.09 mW              power check (estimates)
+Static IR drop (VDD, VSS)                  1.16%, 0.75%          1.16%, 0.76%          IR check
+Mean clk_core port register arrival, SS    212.9 ps              213.8 ps              sign-off clock check
+Same at TT and FF                          153.6 ps, 120.9 ps    154.2 ps, 121.2 ps    sign-off clock check
+Mean clk_reg port register arrival, SS     59.0 ps               64.4 ps               sign-off clock check
+Decision output setup, SS                  +98.8 ps              +106.2 ps             sign-off slack check
+=========================================  ====================  ====================  ===============================
+
+Port arcs of the 1.8.1 models at SS (``python3 area/port_timing.py`` on the models of ``make speed-views``, largest
+entry of any table of that kind in the group):
+
+====================================  ===========  =====================  =====================
+Arc                                   Clock        1.8 (ps)               1.8.1 (ps)
+====================================  ===========  =====================  =====================
+``smp_*`` setup                       clk_core     88.5                   101.1
+``smp_*`` hold                        clk_core     125.4                  114.5
+``dec_*`` clock to output             clk_core     616.4                  619.3
+``reg_*`` setup                       clk_reg      543.7 (``reg_req``)    516.5 (``reg_req``)
+``reg_*`` hold                        clk_reg      38.8                   42.4
+``reg_*`` clock to output             clk_reg      582.4                  597.6
+``scan_*`` setup (``scan_en``)        clk_core     550.6                  561.3
+``scan_*`` hold                       clk_core     174.8                  156.9
+``scan_*`` clock to output            clk_core     815.2                  810.4
+====================================  ===========  =====================  =====================
+
+A top that held 1.8 slices reads the 1.8.1 views in their place.

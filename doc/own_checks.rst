@@ -201,6 +201,15 @@ wires back and stops when the timer finds 1,000 or more drivers without wires (7
 1.8 layout); ``make speed-read-write-bad`` leaves the wires unread and passes only when that count stops it (54,473).
 ``make speed-classes`` and ``make speed-leakage`` report and judge nothing.
 
+Release 1.8.1
+-------------
+
+``make speed-checks`` runs the checks of 1.8 on the 1.8.1 layout, unchanged. The bench's new tests are the sign-off's,
+and the sign-off's fault check, with the two faults of ``signoff/rxeq_1200.toml``, shows them failing on the 1.8 RTL.
+``make speed-bench-909`` runs the sign-off's design, bench, coverage and mutant checks on the 1.8.1 copy with clk_core at
+909 ps, where the bench's swap test can place its request; it stands beside the pending rows of the 833 ps sign-off,
+judges nothing of its own, and is not a sign-off.
+
 What is not checked
 -------------------
 

@@ -57,6 +57,7 @@ Open items
 
 ``signoff/pending`` has no row. These stand as written in the README and the run record:
 
+* Carries the two faults of the core register block that release 1.8.1 mends (Release 1.8.1).
 * The size is below the specification's first estimate of about 50,000 cells; the corrected estimate is about 45,000.
 * The trunk report's skew (76.0 of 80 ps) and the hold slack at ``scan_in[0]`` (+2.6 ps) are the thinnest margins.
 * One mutant survives, for behaviour the specification does not define.
@@ -131,6 +132,7 @@ Coverage, mutants                           99.2% lines, 98.5% branches; 29 of 3
 Open items and what is not checked
 ----------------------------------
 
+* Carries the two faults of the core register block that release 1.8.1 mends (Release 1.8.1).
 * The thin margins of 1.0 stand, unchanged by the ECO: hold at ``scan_in[0]`` (+2.7 ps) and the trunk report's skew
   (76.0 of 80 ps).
 * At the release the specification left the order of a FRAMING read and a count that meet "in the same few core cycles"
@@ -206,6 +208,7 @@ byte-identical to the earlier builds, and both GDS files differ from them only i
 Open items and what is not checked
 ----------------------------------
 
+* Carries the two faults of the core register block that release 1.8.1 mends (Release 1.8.1).
 * The grade closed with the flow's own sizing (35.4% LVT against 23.3% in 1.0). The plan's other levers (placement,
   wires, SLVT, restructuring) were not needed and not tried. The thinnest setup class is the east equalizer's adjacent
   products into its stored sum (+17.3 ps at sign-off).
@@ -271,6 +274,7 @@ steps in 11 minutes.
 Open items and what is not checked
 ----------------------------------
 
+* Carries the two faults of the core register block that release 1.8.1 mends (Release 1.8.1).
 * The spares serve no function until a metal-only change wires them in. One such change was tried on a scratch copy
   (``runs/spares-trial.rst``); others (an AO22 into the register answer, a clock move to another leaf, a change at clk_reg)
   were not.
@@ -337,6 +341,7 @@ minutes.
 Open items and what is not checked
 ----------------------------------
 
+* Carries the two faults of the core register block that release 1.8.1 mends (Release 1.8.1).
 * The late synchronizer's case (the CTRL write taking effect at edge c + 4) has expected files that no DUT run compared,
   since the simulator always resolves early; the bench accepts either edge where the specification does.
 * The bench bounds RUNNING's clear after a stop (within three core edges) rather than fixing its edge, and drives the core
@@ -419,6 +424,7 @@ about 20 minutes asked (README, State).
 Open items and what is not checked
 ----------------------------------
 
+* Carries the two faults of the core register block that release 1.8.1 mends (Release 1.8.1).
 * V3 of the design review: the ungated flops, the enable launchers and the port registers arrive 1 to 11 ps later than
   in 1.4, though the margins that V3 protects came out wider; a balancing that kept every tap below its target (run D)
   missed the ``dec_*`` registers by 1.7 ps and spent setup and FF hold, and was not taken (``runs/power-tree.rst``).
@@ -511,6 +517,7 @@ idle, against 34 minutes for the 13 steps of 1.5, since its groups of steps now 
 Open items and what is not checked
 ----------------------------------
 
+* Carries the two faults of the core register block that release 1.8.1 mends (Release 1.8.1).
 * V3 of the design review, carried from 1.5: the ungated flops, the enable launchers and the port registers arrive 4 to
   20 ps later than in 1.5 (9 to 22 ps later than 1.4); the margins that V3 protects are wider than 1.5's but the
   ``smp_*`` input budget, 9.5 ps narrower at +271.4 ps (``runs/area-signoff.rst``).
@@ -602,6 +609,7 @@ bare PATH, empty HOME) passed its 18 steps in 13 minutes 33 seconds at ``29951f8
 Open items and what is not checked
 ----------------------------------
 
+* Carries the two faults of the core register block that release 1.8.1 mends (Release 1.8.1).
 * Power, IR and the power goal are open in the sign-off (``signoff/pending``): the locked limits keep
   ``macro_mw.fakeram_256x64 = 4.4`` from 1.6, and the power check refuses a fixed power for a macro that the layout
   lacks. The figures come from the same checks on the locked limits without that line (``make mem-power-measure``) and
@@ -648,6 +656,7 @@ Two traces on this layout (``make mem-trace``, ``runs/mem-signoff.rst``):
 Open items
 ----------
 
+* Carries the two faults of the core register block that release 1.8.1 mends (Release 1.8.1).
 * 1.7's read and write table (``make mem-read-write``) stays a table without wires; the traces replace its kernel store
   rows.
 * As for 1.7: the thinnest enable margin at the snapshot halves' gates, FF hold of +6.6 ps at a scan input, spare group
@@ -695,6 +704,7 @@ its two faulty copies (``runs/speed-lockstep.rst``).
 Open items and what is not checked
 ----------------------------------
 
+* Carries the two faults of the core register block that release 1.8.1 mends (Release 1.8.1).
 * The bench's swap test stops on its own plan at 833 ps: its SWAP write, requested four core cycles into a 66-word
   block, must end before the next block, and the register port's handshake at 100 MHz takes longer than the 62 core
   cycles left at this period. The bench stays as it is for this grade, so bench, coverage, mutants and the gate-level
@@ -706,3 +716,60 @@ Open items and what is not checked
 * As for 1.7: V3's arrival wording (the ``smp_*`` registers and ungated flops arrive 4 to 8 ps after 1.4's), the SRAM
   gate test's logic-only judgement, the mutants on the SE pins set aside by the sign-off, the RTL compare points that
   rest on random simulation, the SRAMs' typical-only timing and power, and any use of the views by a top.
+
+Release 1.8.1
+=============
+
+Release 1.8.1 is release 1.8 with two faults of the core register block mended, on a new layout (every layer) in the
+slot of 1.7 at 833 ps. Releases 1.0 to 1.8 carry both faults and keep their layouts:
+
+* A SWAP request decoded in the last cycle of a swap's copy was accepted without SWAP_REFUSED but loaded the previous
+  set, so firmware that asked again as soon as SWAP_BUSY cleared could get the old kernel with no sign.
+* A core reset between the core's acknowledge and its capture in clk_reg reran the access, so that a read could return
+  0 (or, on silicon, a mix) and a write answered before the reset was performed again after it.
+
+In 1.8.1 a SWAP request is judged once, in the kernel store's cycle, and SWAP.SET takes the set only when the request is
+accepted; an access whose answer a core reset withdraws is either taken with that answer or performed again after the
+reset (specification, Swap and Resets). The function is otherwise that of 1.8, and the flow, settings and constraints
+are those of 1.8.
+
+What is released
+----------------
+
+==========================================  ======================================  ======================================
+Figure                                      1.8 (speed-record)                      1.8.1 (speed-mend record)
+==========================================  ======================================  ======================================
+Setup, func, SS                             +13.1 ps (east equalizer sum)           +7.7 ps (snapshot SRAM chip enable)
+Hold, FF, both modes                        +7.5 ps                                 +8.6 ps
+Decision outputs, 500 ps budget, SS         +98.8 ps                                +106.2 ps
+Skew, insertion                             65.1 ps, 180.6 to 245.7 ps              74.8 ps, 178.5 to 253.3 ps
+Worst regional, SRAM gate enable setup      +87.0 ps, +25.3 ps                      +67.7 ps, +7.4 ps
+Power on the bench's workload               40.91 mW (goal 43.5)                    41.09 mW (goal 43.5)
+Static IR drop, VDD and VSS                 1.16%, 0.75%                            1.16%, 0.76%
+Cells placed (spares), SLVT share           49,327 (744), 0%                        49,150 (744), 0%
+Start utilization of the L                  66.44%                                  66.45%
+==========================================  ======================================  ======================================
+
+Throughput (968 per 1000 cycles) and latency (exactly 10 cycles) are those of 1.8. The record run (``make
+speed-record`` at ``09cfd98``) gave SIGNOFF OPEN with 26 checks passing, the new fault check among them, and bench,
+coverage, mutants and gatesim open on the bench's swap test at 833 ps, as in 1.8 (``runs/speed-mend.rst``).
+
+Open items and what is not checked
+----------------------------------
+
+* The bench's swap test still stops on its own plan at 833 ps, so bench, coverage, mutants and the gate-level runs
+  stand in ``signoff/pending`` and the release bars fail on them, as for 1.8. At 909 ps the same RTL and bench pass
+  every run, cover 99.6% of lines and 99.3% of branches, and catch 29 of 30 and 20 of 20 mutants (``make
+  speed-bench-909``).
+* Thinner margins than 1.8, all met: setup +7.7 ps, skew 74.8 ps of 80, the snapshot bank 1 upper half's SRAM gate
+  enable +7.4 ps. Their causes were not traced.
+* Spare group 21 stands 4.1 um from its point (stage limit 4.5 um for this release, 3 um for 1.7 and 1.8); every row
+  lies within 22 um of a group.
+* The HOLD state's 30 core edges cover the front end's two clk_reg periods at clk_core up to about 1.4 GHz; a faster
+  core clock would need more.
+* The new reset tests sample six reset lengths for each start edge (16 lengths from 3 to 40 across the three windows),
+  and a repeated SRAM write cannot be seen at the ports (``doc/verification.rst``).
+* No lockstep comparison of 1.8 and 1.8.1 was run.
+* As for 1.8: V3's arrival wording, the SRAM gate test's logic-only judgement, the mutants on the SE pins set aside by
+  the sign-off, the RTL compare points that rest on random simulation, the SRAMs' typical-only timing and power, DRC
+  over the windows no draw covered (47 outside the notch), and any use of the views by a top.
