@@ -560,3 +560,13 @@ place-and-route tool's own timer on placement parasitics, ideal clocks before th
      - +8.6 (sign-off, FF)
      - n/a
      - 0 (140 of 247 windows drawn in nine draws)
+   * - `speed-mend <speed-mend.rst>`_ (release 1.8.1, ``make speed-handoff`` under the release bars: the four swap-test items fail)
+     - 637f5fd
+     - GDS, sign-off, views
+     - 49,150 (744 spares)
+     - 7,090
+     - +7.7 (sign-off, SS)
+     - 0
+     - +8.6 (sign-off, FF)
+     - n/a
+     - 0

@@ -106,6 +106,26 @@ Record run (speed-record)
 
 Every check of the layout passes, and the four open items are 1.8's, on the bench's swap test at 833 ps.
 
+Release run (speed-handoff)
+---------------------------
+
+``make speed-handoff`` in a clean clone at ``637f5fd`` (beside the project's folder, so that the lock check runs), from
+an empty build folder, beside ``.ci/run`` on another clone. It took 24 minutes. The 1.7 and 1.8.1 layouts are
+byte-identical to the record's (1.7 DEF ``f96c8c12a7b937fb`` as in every earlier rebuild, 1.8.1 DEF
+``44f30f2dd2916d82`` and netlist ``9bde42442715b88f``, SHA-256 prefixes)::
+
+  FAIL  bench        15 of 16 items passed, 192 s
+  PASS  frozen       4 of 4 items passed, 266 s
+  PASS  slack        36 of 36 items passed, 336 s
+  FAIL  gatesim      22 of 24 items passed, 574 s
+  PASS  faults       2 of 2 items passed, 98 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF FAIL rxeq_1200 (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels
+
+Under the release bars the pending rows count as failures, so the verdict is FAIL on the four items of the swap test
+alone, as for 1.8. Every other step passed: ``speed-margins``, ``speed-breakdown``, ``speed-checks`` (``0 failed``) and
+``speed-views``.
+
 Margins of 1.8
 --------------
 
@@ -165,7 +185,10 @@ Own checks and views
 ``make speed-margins``, ``make speed-checks`` (0 failed: the trunk report and its bad case, floorplan check, scan
 shift, four-state run, SLVT count, utilization script, spare rules and report, outline, the floorplan check's bad
 copy and the SRAM gate test over eleven SRAMs with its tied copy) and ``make speed-views`` (GDS, abstract, SS, FF and
-TT models with their bad copies failing) passed on the record's layout in the working tree.
+TT models with their bad copies failing) passed on the record's layout in the working tree and again in the release
+run. CI (``.ci/run`` on a clean clone at ``c7056ab``, bare PATH, empty HOME) passed its 21 steps in 9 minutes 13
+seconds; its 1.8.1 bench step gives SIGNOFF PARTIAL with the swap test open on its pending row, and the new tests pass
+there.
 
 Not checked
 -----------

@@ -26,6 +26,7 @@ edge of the corner region, histogram banks in the east leg, the notch (ADC back 
 | 1.7, memories of one generator: the 1.6 slice with fakeram7_128x64 halves in the 1.6 slot | 038d157 (tag `v1.7` where tags are kept) | mem-record (layout of 2362baa); mem-signoff: `make mem-handoff` at 29951f8 | not signed off: power, IR and the power goal stay open (SIGNOFF OPEN in the record; SIGNOFF FAIL under the release bars on those three alone, 27 checks passing) because the locked limits keep a fixed power for fakeram_256x64, which 1.7 does not have; measured beside the sign-off, 37.42 mW against a goal of 38.0 mW and IR 1.04%; every own check and view check passing (State) |
 | 1.7.1, the 1.7 layout on its mended limits | 85073c0 (tag `v1.7.1` where tags are kept) | mem-record (1.7.1, at a92c1e5 on the 1.7 layout); mem-signoff (1.7.1): `make mem-handoff` at 7179eb4 | signed off: SIGNOFF PASS under the release bars (30 passed), 37.42 mW against a goal of 38.0 mW and IR 1.04% from the sign-off's own checks, every own check and view check passing; the layout, DEF and netlist of 1.7, byte for byte |
 | 1.8, 1200 MHz speed grade of 1.7, closed at 833 ps | f3db61e (tag `v1.8` where tags are kept) | speed-record (at f28f3de); speed-signoff: `make speed-handoff` at c4ad3bb | not signed off: SIGNOFF FAIL under the release bars on bench, coverage, mutants and gatesim alone (26 checks passing), because the locked bench's swap test stops on its own plan at 833 ps; every timing, clock, power (40.91 mW against 43.5 mW), IR and layout target met, every own check and view check passing (State) |
+| 1.8.1, the core register block's SWAP and reset mends on 1.8 | (release commit below, tag `v1.8.1` where tags are kept) | speed-mend record at 09cfd98; speed-mend release run: `make speed-handoff` at 637f5fd | not signed off, as 1.8: SIGNOFF FAIL under the release bars on bench, coverage, mutants and gatesim alone (27 checks passing, the fault check of the two mends among them), because the locked bench's swap test stops on its own plan at 833 ps; every timing, clock, power (41.09 mW against 43.5 mW), IR and layout target met, every own check and view check passing (State) |
 
 Release 1.1 is an ECO on the 1.0 layout. Its RTL, constraint, model and bench changes are patches in `eco/framing/`, applied
 to a copy of the sources. The RTL, bench, model, vectors, constraints and flow scripts of release 1.0 are unchanged since
@@ -94,6 +95,16 @@ SLVT cell, moved stage, SRAM gate change or useful skew was needed (`runs/speed-
 with 1.7 also compares the resolver's decisions of every word, including the words that the output stage drops, on
 swaps between kernels that differ in every coefficient group (`runs/speed-lockstep.rst`).
 
+Release 1.8.1 is release 1.8 with two faults of the core register block mended, which every earlier release carries:
+a SWAP request decoded in the last cycle of a swap's copy was accepted but loaded the previous set, and a core reset
+between the core's acknowledge and its capture in clk_reg reran the access, so a read could return 0 and a write be
+performed twice. The register block now takes SWAP.SET in the cycle and on the state on which the kernel store accepts
+or refuses the request, and a core reset that withdraws an answer holds the access for 30 core edges, so that it is
+either taken with its answer or performed again after the reset. Its sources are the 1.8 copy with
+`speed/2_bench.patch` (the bench's tests of both faults) and `speed/3_rtl.patch` (the mend); the flow, settings and
+constraints are those of 1.8, on a new layout (every layer) in the same slot (`runs/speed-mend.rst`). No ECO was made,
+so no ECO or metal-change script belongs to this release.
+
 ## Targets and results
 
 Release 1.0 figures come from the signoff-closure run (`runs/signoff-closure.rst`), release 1.1 figures from the eco-framing
@@ -106,29 +117,29 @@ from the power runs (`runs/power-signoff.rst`; the record with the layout of 434
 the same figures on byte-identical DEF files), release 1.6 figures from the area runs (`runs/area-layout.rst`,
 `runs/area-signoff.rst`; the record with the layout of a831b32 and the release run at d3ba1fb gave the same figures on
 byte-identical DEF files), release 1.7 figures from the mem runs (`runs/mem-layout.rst`, `runs/mem-power.rst`,
-`runs/mem-signoff.rst`; the record with the layout of 2362baa and the release run at 29951f8 gave the same figures on byte-identical DEF files; power and IR from the 1.7.1 runs on the same layout), release 1.8 figures from the speed runs (`runs/speed-layout.rst`, `runs/speed-signoff.rst`; the record at f28f3de and the release run at c4ad3bb gave the same figures on byte-identical DEF files). The 1.2 targets are those of 1.0 but the clk_core period of 909 ps, a symbol latency of exactly 10 cycles and the
+`runs/mem-signoff.rst`; the record with the layout of 2362baa and the release run at 29951f8 gave the same figures on byte-identical DEF files; power and IR from the 1.7.1 runs on the same layout), release 1.8 figures from the speed runs (`runs/speed-layout.rst`, `runs/speed-signoff.rst`; the record at f28f3de and the release run at c4ad3bb gave the same figures on byte-identical DEF files), release 1.8.1 figures from the speed-mend runs (`runs/speed-mend.rst`; the record at 09cfd98 and the release run at 637f5fd). The 1.2 targets are those of 1.0 but the clk_core period of 909 ps, a symbol latency of exactly 10 cycles and the
 SRAM power for IR scaled to the clock; 1.3, 1.4, 1.5, 1.6 and 1.7 keep those of 1.2, but that 1.6 and 1.7 start at 65% or more
 of the smaller L. The 1.8 targets are those of 1.7 at a clk_core period of 833 ps, with the fixed SRAM powers scaled to
-1.2 GHz and a power goal of at most 43.5 mW.
+1.2 GHz and a power goal of at most 43.5 mW; 1.8.1 keeps those of 1.8.
 
-| Target (specification) | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 | 1.6 | 1.7 | 1.8 |
-|---|---|---|---|---|---|---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, at the release's clock | slack >= 0 | +43.3 ps (func), +671 ps (shift) | +43.3 ps (func), +632 ps (shift) | +17.3 ps (func, at 1.1 GHz), +679 ps (shift) | +18.1 ps (func, at 1.1 GHz), +679 ps (shift) | +18.1 ps (func, at 1.1 GHz), +679 ps (shift) | +23.1 ps (func, at 1.1 GHz), +647.6 ps (shift) | +34.1 ps (func, at 1.1 GHz), +595.6 ps (shift) | +25.7 ps (func, at 1.1 GHz), +556.6 ps (shift) | +13.1 ps (func, at 1.2 GHz), +693.9 ps (shift) |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +2.6 ps (FF, both modes, at `scan_in[0]`) | +2.7 ps (FF, both modes, at `scan_in[0]`) | +9.4 ps (FF, both modes, at `scan_in[0]`) | +8.5 ps (FF, both modes, at `scan_in[0]`) | +8.9 ps (FF, both modes, at `scan_in[0]`) | +8.8 ps (FF, both modes, at `reg_addr[11]`) | +8.8 ps (FF, both modes, at `reg_wdata[23]`) | +6.6 ps (FF, both modes, at `scan_in[5]`) | +7.5 ps (FF, both modes, at a scan input) |
-| Sample input delay 350 ps, decision output delay 500 ps, register port 4.0 ns | in the SDC | sign-off sdc and slack pass | sign-off sdc and slack pass | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +159.4 ps | sign-off sdc and slack pass; decision outputs +156.6 ps | sign-off sdc and slack pass; decision outputs +132.2 ps | sign-off sdc and slack pass; decision outputs +98.8 ps |
-| Throughput | >= 960 decision words per 1000 cycles | 968 | 968 | 968 (8.8 GBd at 1.1 GHz) | 968 | 968 | 968 | 968 | 968 | 968 (9.31 GBd of kept symbols at 1.2 GHz) |
-| Sample pin to decision pin latency | <= 11 cycles | 10 | 10 | 10 (exactly 10, a goal of the grade) | 10 (exactly 10) | 10 (exactly 10) | 10 (exactly 10) | 10 (exactly 10) | 10 (exactly 10) | 10 (exactly 10) |
-| clk_core insertion delay, SRAM clock pins included | <= 350 ps | 177.0 to 253.0 ps | 177.0 to 253.0 ps | 179.4 to 253.7 ps | 179.4 to 253.8 ps | 179.4 to 253.8 ps | 180.6 to 251.6 ps | 190.4 to 263.1 ps | 189.5 to 256.4 ps (eleven SRAM clock pins) | 180.6 to 245.7 ps (eleven SRAM clock pins) |
-| clk_core skew | <= 80 ps | 76.0 ps (trunk report, derates included); 28.1 ps by sign-off's path measure | 76.0 ps; 28.1 ps | 74.3 ps; 26.3 ps | 74.4 ps; 26.5 ps | 74.4 ps; 26.5 ps | 71.0 ps; 23.3 ps | 72.7 ps; 26.6 ps | 66.9 ps; 18.9 ps | 65.1 ps; sign-off clock check passes |
-| Clock arrival at every regional gate | <= 140 ps | 30.5 to 31.2 ps | 30.5 to 31.2 ps | 30.4 to 31.1 ps | 30.5 to 31.2 ps | 30.5 to 31.2 ps | 30.3 to 31.0 ps | 30.8 to 31.3 ps | 30.6 to 31.3 ps | 30.9 to 31.6 ps |
-| Gate enables at each gate's own arrival | slack >= 0 | setup +142.6 ps, hold +346.2 ps (worst) | setup +130.0 ps, hold +347.9 ps (worst) | setup +74.9 ps, hold +328.0 ps (worst) | setup +74.7 ps, hold +329.8 ps (worst) | setup +74.7 ps, hold +329.8 ps (worst) | regional setup +87.0 ps, hold +345.5 ps; SRAM gates setup +102.4 ps, hold +223.2 ps (worst) | regional setup +147.7 ps, hold +337.6 ps; SRAM gates setup +169.3 ps, hold +228.8 ps (worst) | regional setup +116.5 ps, hold +393.2 ps; SRAM gates setup +50.1 ps, hold +249.8 ps (worst) | regional setup +87.0 ps, hold +377.3 ps; SRAM gates setup +25.3 ps, hold +230.7 ps (worst) |
-| clk_core flops behind a regional gate | >= 90% | 95.0% (6,331 of 6,663) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683; the 70 spare flops apart) | 94.7% (as 1.3) | 94.7% (6,331 of 6,683; the 70 spare flops apart) | 94.7% (6,331 of 6,683; the 58 spare flops apart) | 94.7% (6,337 of 6,690; the 62 spare flops apart) | 94.7% (6,337 of 6,690; the 62 spare flops apart) |
-| Full scan | every flop in a chain | 6,747 of 6,747 flops in 8 chains; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; the 70 spare flops stay outside the chains by design | 6,767 of 6,767; no spare flop used | 6,767 of 6,767; shift simulation passes; the 70 spare flops stay outside the chains | 6,767 of 6,767; shift simulation passes; the 58 spare flops stay outside the chains | 6,774 of 6,774; shift simulation passes; the 62 spare flops stay outside the chains | 6,774 of 6,774; shift simulation passes; the 62 spare flops stay outside the chains |
-| SLVT share of cells | <= 25% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% |
-| Starting utilization | 54% | 54.0% of the L-shaped core, outline frozen at 197.64 x 131.76 um | 54.1% (patched netlist), same outline | 54.4% (synthesis with the area goal), same outline | 54.4% (the 1.2 netlist), same outline | 54.4% (the 1.2 netlist), same outline | 54.4% (the 1.5 netlist), same outline | 65.14% of the smaller L (at least 65%, the one target 1.6 sets anew), outline 181.224 x 126.36 um | 65.80% of the 1.6 L (at least 65%), outline of 1.6 | 66.44% of the 1.7 L (at least 65%), outline of 1.7 |
-| Static IR drop per rail, fed at the M9 supply pins | <= 3% | VDD 0.89%, VSS 0.90% | VDD 0.89%, VSS 0.90% | VDD 0.97%, VSS 0.98% (SRAM power scaled to 1.1 GHz) | VDD 0.97%, VSS 0.98% | VDD 0.97%, VSS 0.98% | VDD 0.79%, VSS 0.79% | VDD 0.94%, VSS 0.58% | VDD 1.04%, VSS 0.68% (1.7.1 sign-off; measured beside the 1.7 sign-off before) | VDD 1.16%, VSS 0.75% |
-| DRC, LVS, routing | clean | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's; every changed-wire window drawn | pass, no marker beyond a stock block's; seeded draws in `runs/power-drc.rst` | pass, no marker beyond a stock block's; seeded draws in `runs/area-drc.rst` | pass, no marker beyond a stock block's; seeded draws in `runs/mem-drc.rst` | pass, no marker beyond a stock block's; seeded draws in `runs/speed-drc.rst` |
-| Size | about 50,000 cells (estimate) | 44,178 placed (38,913 synthesized) at QUAD_TERMS = 4, the nearest of 2 to 4 | 44,334 placed | 45,084 placed (39,967 synthesized) | 45,924 placed: 45,084 of 1.2 and 840 spare cells | 45,924 placed, the cells of 1.3; 9 spares in use | 46,176 placed: 45,336 and 840 spare cells (39,898 synthesized) | 47,231 placed: 46,535 and 696 spare cells (39,898 synthesized, the 1.5 netlist) | 47,578 placed: 46,834 and 744 spare cells (40,021 synthesized) | 49,327 placed: 48,583 and 744 spare cells (40,921 synthesized at 833 ps) |
+| Target (specification) | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 | 1.6 | 1.7 | 1.8 | 1.8.1 |
+|---|---|---|---|---|---|---|---|---|---|---| --- |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, at the release's clock | slack >= 0 | +43.3 ps (func), +671 ps (shift) | +43.3 ps (func), +632 ps (shift) | +17.3 ps (func, at 1.1 GHz), +679 ps (shift) | +18.1 ps (func, at 1.1 GHz), +679 ps (shift) | +18.1 ps (func, at 1.1 GHz), +679 ps (shift) | +23.1 ps (func, at 1.1 GHz), +647.6 ps (shift) | +34.1 ps (func, at 1.1 GHz), +595.6 ps (shift) | +25.7 ps (func, at 1.1 GHz), +556.6 ps (shift) | +13.1 ps (func, at 1.2 GHz), +693.9 ps (shift) | +7.7 ps (func, at 1.2 GHz), +633.9 ps (shift) |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +2.6 ps (FF, both modes, at `scan_in[0]`) | +2.7 ps (FF, both modes, at `scan_in[0]`) | +9.4 ps (FF, both modes, at `scan_in[0]`) | +8.5 ps (FF, both modes, at `scan_in[0]`) | +8.9 ps (FF, both modes, at `scan_in[0]`) | +8.8 ps (FF, both modes, at `reg_addr[11]`) | +8.8 ps (FF, both modes, at `reg_wdata[23]`) | +6.6 ps (FF, both modes, at `scan_in[5]`) | +7.5 ps (FF, both modes, at a scan input) | +8.6 ps (FF, both modes, at a scan input) |
+| Sample input delay 350 ps, decision output delay 500 ps, register port 4.0 ns | in the SDC | sign-off sdc and slack pass | sign-off sdc and slack pass | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +151.4 ps | sign-off sdc and slack pass; decision outputs +159.4 ps | sign-off sdc and slack pass; decision outputs +156.6 ps | sign-off sdc and slack pass; decision outputs +132.2 ps | sign-off sdc and slack pass; decision outputs +98.8 ps | sign-off sdc and slack pass; decision outputs +106.2 ps |
+| Throughput | >= 960 decision words per 1000 cycles | 968 | 968 | 968 (8.8 GBd at 1.1 GHz) | 968 | 968 | 968 | 968 | 968 | 968 (9.31 GBd of kept symbols at 1.2 GHz) | 968 |
+| Sample pin to decision pin latency | <= 11 cycles | 10 | 10 | 10 (exactly 10, a goal of the grade) | 10 (exactly 10) | 10 (exactly 10) | 10 (exactly 10) | 10 (exactly 10) | 10 (exactly 10) | 10 (exactly 10) | 10 (exactly 10) |
+| clk_core insertion delay, SRAM clock pins included | <= 350 ps | 177.0 to 253.0 ps | 177.0 to 253.0 ps | 179.4 to 253.7 ps | 179.4 to 253.8 ps | 179.4 to 253.8 ps | 180.6 to 251.6 ps | 190.4 to 263.1 ps | 189.5 to 256.4 ps (eleven SRAM clock pins) | 180.6 to 245.7 ps (eleven SRAM clock pins) | 178.5 to 253.3 ps (eleven SRAM clock pins) |
+| clk_core skew | <= 80 ps | 76.0 ps (trunk report, derates included); 28.1 ps by sign-off's path measure | 76.0 ps; 28.1 ps | 74.3 ps; 26.3 ps | 74.4 ps; 26.5 ps | 74.4 ps; 26.5 ps | 71.0 ps; 23.3 ps | 72.7 ps; 26.6 ps | 66.9 ps; 18.9 ps | 65.1 ps; sign-off clock check passes | 74.8 ps; sign-off clock check passes |
+| Clock arrival at every regional gate | <= 140 ps | 30.5 to 31.2 ps | 30.5 to 31.2 ps | 30.4 to 31.1 ps | 30.5 to 31.2 ps | 30.5 to 31.2 ps | 30.3 to 31.0 ps | 30.8 to 31.3 ps | 30.6 to 31.3 ps | 30.9 to 31.6 ps | 30.9 to 31.4 ps |
+| Gate enables at each gate's own arrival | slack >= 0 | setup +142.6 ps, hold +346.2 ps (worst) | setup +130.0 ps, hold +347.9 ps (worst) | setup +74.9 ps, hold +328.0 ps (worst) | setup +74.7 ps, hold +329.8 ps (worst) | setup +74.7 ps, hold +329.8 ps (worst) | regional setup +87.0 ps, hold +345.5 ps; SRAM gates setup +102.4 ps, hold +223.2 ps (worst) | regional setup +147.7 ps, hold +337.6 ps; SRAM gates setup +169.3 ps, hold +228.8 ps (worst) | regional setup +116.5 ps, hold +393.2 ps; SRAM gates setup +50.1 ps, hold +249.8 ps (worst) | regional setup +87.0 ps, hold +377.3 ps; SRAM gates setup +25.3 ps, hold +230.7 ps (worst) | regional setup +67.7 ps, hold +345.6 ps; SRAM gates setup +7.4 ps, hold +253.1 ps (worst) |
+| clk_core flops behind a regional gate | >= 90% | 95.0% (6,331 of 6,663) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683) | 94.7% (6,331 of 6,683; the 70 spare flops apart) | 94.7% (as 1.3) | 94.7% (6,331 of 6,683; the 70 spare flops apart) | 94.7% (6,331 of 6,683; the 58 spare flops apart) | 94.7% (6,337 of 6,690; the 62 spare flops apart) | 94.7% (6,337 of 6,690; the 62 spare flops apart) | 94.6% (6,337 of 6,699; the 62 spare flops apart) |
+| Full scan | every flop in a chain | 6,747 of 6,747 flops in 8 chains; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; shift simulation passes | 6,767 of 6,767; the 70 spare flops stay outside the chains by design | 6,767 of 6,767; no spare flop used | 6,767 of 6,767; shift simulation passes; the 70 spare flops stay outside the chains | 6,767 of 6,767; shift simulation passes; the 58 spare flops stay outside the chains | 6,774 of 6,774; shift simulation passes; the 62 spare flops stay outside the chains | 6,774 of 6,774; shift simulation passes; the 62 spare flops stay outside the chains | 6,783 of 6,783; shift simulation passes; the 62 spare flops stay outside the chains |
+| SLVT share of cells | <= 25% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% | 0.00% |
+| Starting utilization | 54% | 54.0% of the L-shaped core, outline frozen at 197.64 x 131.76 um | 54.1% (patched netlist), same outline | 54.4% (synthesis with the area goal), same outline | 54.4% (the 1.2 netlist), same outline | 54.4% (the 1.2 netlist), same outline | 54.4% (the 1.5 netlist), same outline | 65.14% of the smaller L (at least 65%, the one target 1.6 sets anew), outline 181.224 x 126.36 um | 65.80% of the 1.6 L (at least 65%), outline of 1.6 | 66.44% of the 1.7 L (at least 65%), outline of 1.7 | 66.45% of the 1.7 L (at least 65%), outline of 1.7 |
+| Static IR drop per rail, fed at the M9 supply pins | <= 3% | VDD 0.89%, VSS 0.90% | VDD 0.89%, VSS 0.90% | VDD 0.97%, VSS 0.98% (SRAM power scaled to 1.1 GHz) | VDD 0.97%, VSS 0.98% | VDD 0.97%, VSS 0.98% | VDD 0.79%, VSS 0.79% | VDD 0.94%, VSS 0.58% | VDD 1.04%, VSS 0.68% (1.7.1 sign-off; measured beside the 1.7 sign-off before) | VDD 1.16%, VSS 0.75% | VDD 1.16%, VSS 0.76% |
+| DRC, LVS, routing | clean | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's | pass, no marker beyond a stock block's; every changed-wire window drawn | pass, no marker beyond a stock block's; seeded draws in `runs/power-drc.rst` | pass, no marker beyond a stock block's; seeded draws in `runs/area-drc.rst` | pass, no marker beyond a stock block's; seeded draws in `runs/mem-drc.rst` | pass, no marker beyond a stock block's; seeded draws in `runs/speed-drc.rst` | pass, no marker beyond a stock block's; seeded draws in `runs/speed-mend.rst` |
+| Size | about 50,000 cells (estimate) | 44,178 placed (38,913 synthesized) at QUAD_TERMS = 4, the nearest of 2 to 4 | 44,334 placed | 45,084 placed (39,967 synthesized) | 45,924 placed: 45,084 of 1.2 and 840 spare cells | 45,924 placed, the cells of 1.3; 9 spares in use | 46,176 placed: 45,336 and 840 spare cells (39,898 synthesized) | 47,231 placed: 46,535 and 696 spare cells (39,898 synthesized, the 1.5 netlist) | 47,578 placed: 46,834 and 744 spare cells (40,021 synthesized) | 49,327 placed: 48,583 and 744 spare cells (40,921 synthesized at 833 ps) | 49,150 placed: 48,406 and 744 spare cells (41,034 synthesized at 833 ps) |
 
 The 1.1 ECO's own targets, goals in `signoff/rxeq_framing.toml`:
 
@@ -224,6 +235,21 @@ The 1.8 grade's own targets, goals in `signoff/rxeq_1200.toml` and the review's 
 | Bench at 833 ps | every test passes | 11 of 12; the swap test stops on its own plan (its SWAP write does not fit inside one block at 833 ps) and, with it, the coverage, mutant and gate-level runs: pending, see State |
 | DRC windows seen drawn | recorded | 137 of 247 in ten draws, every draw passing; 50 outside the notch not seen drawn (`runs/speed-drc.rst`) |
 
+The 1.8.1 mend's own targets, from the issue that asked for it and `signoff/rxeq_1200.toml` (record run):
+
+| Target | Limit | Measured |
+|---|---|---|
+| SWAP request decoded on every core edge around the end of a copy | refused, or the requested kernel in use with SWAP.SET reading its set | 17 of 17 cases (8 refused, 9 took set 5); on the 1.8 RTL one case took the old set with no refusal |
+| Reads of a gradient, kernel and snapshot entry against a core reset from the request to past the answer, 3 to 40 edges long | every answer equal to the entry | 294 of 294 cases in each window (six lengths a start edge); on the 1.8 RTL 9, 6 and 6 returned 0 |
+| Writes against the same resets | one answered before the reset not performed again after it | 245 of 245 cases; on the 1.8 RTL 58 performed twice or not at all |
+| The tests fail on the RTL they mend | sign-off fault check | passes: the gap and resets runs fail on the copy without `speed/3_rtl.patch` |
+| Ports, pins, pin order, outline against 1.7 | unchanged | frozen check passes (ports, pins, pin order, outline) |
+| Margins of 1.8 | recorded before and after | setup +7.7 ps (+13.1), FF hold +8.6 ps (+7.5), decision outputs +106.2 ps (+98.8), skew 74.8 ps (65.1), worst regional enable +67.7 ps (+87.0), worst SRAM gate enable +7.4 ps (+25.3); causes not traced (`runs/speed-mend.rst`) |
+| Spare groups | 1.3 pitch, count and any move past 2 um stated | 31 groups, 744 cells; group 21 4.1 um from its point among the north coefficient registers (stage limit 4.5 um for this release); every row within 20.62 um of a group (limit 22 um) |
+| Bench at 833 ps | every test passes | 11 of 12 runs, the new tests among them; the swap test stops on its own plan as in 1.8: pending, see State |
+| Bench, coverage and mutants at 909 ps (`make speed-bench-909`) | recorded | 12 of 12 runs, 99.6% of lines and 99.3% of branches, 29 of 30 and 20 of 20 mutants |
+| DRC windows seen drawn | recorded | 140 of 247 in nine draws, every draw passing; 47 outside the notch not seen drawn (`runs/speed-mend.rst`) |
+
 Power on the bench's workload is 38.95 mW (1.0), 39.02 mW (1.1), 42.18 mW (1.2 at 1.1 GHz, no SLVT cell) 42.23 mW (1.3), 42.23 mW (1.4), 34.87 mW (1.5, with the SRAM gates; goal at most 38.0 mW) and 35.20 mW (1.6, in the smaller L). The power
 report gives the macros 30.00 mW of 1.0's figure: the specification's SRAM power, which adds up to 21 mW (four 256-word
 SRAMs at 4 mW, the kernel store at 3 mW, two gradient banks at 1 mW), on top of the 9.0 mW that the SRAMs' Liberty views
@@ -247,7 +273,8 @@ The corrected size estimate of the block is about 45,000 placed cells at QUAD_TE
 | `power/` | release 1.5: the RTL and flow patches, the make includes, the lockstep comparison (`power/lockstep/`), the power breakdown, arrival and stage power scripts |
 | `area/` | release 1.6: the flow patch, the make includes, the outline derivation, the floorplan check's bad copy, the density report, and the SRAM gate test-enable test (`area/sram_gate/`) |
 | `mem/` | release 1.7: the RTL and flow patches, the make includes, the outline check, the floorplan check's bad copy, the frozen start, the read and write slack script, and the lockstep comparison with 1.6 (`mem/lockstep/`) |
-| `signoff/` | sign-off configurations (`rxeq.toml` for 1.0, `rxeq_framing.toml` for 1.1, `rxeq_1100.toml` for 1.2, `rxeq_1100_spares.toml` for 1.3, `rxeq_1100_stop.toml` for 1.4, `rxeq_1100_power.toml` for 1.5, `rxeq_1100_area.toml` for 1.6, `rxeq_1100_mem.toml` for 1.7), locked limits, the pending list (`signoff/pending`), the project's own checks |
+| `speed/` | releases 1.8 and 1.8.1: the period patch (1.8), the bench's tests of the register block's mends and the mend itself (1.8.1), the make includes, the class, leakage and read-and-write scripts, the lockstep comparison with 1.7 (`speed/lockstep/`), and the fault patch of the sign-off's fault check (`speed/faults/`) |
+| `signoff/` | sign-off configurations (`rxeq.toml` for 1.0, `rxeq_framing.toml` for 1.1, `rxeq_1100.toml` for 1.2, `rxeq_1100_spares.toml` for 1.3, `rxeq_1100_stop.toml` for 1.4, `rxeq_1100_power.toml` for 1.5, `rxeq_1100_area.toml` for 1.6, `rxeq_1100_mem.toml` for 1.7 and 1.7.1, `rxeq_1200.toml` for 1.8 and 1.8.1), locked limits, the pending list (`signoff/pending`), the project's own checks |
 | `tools/` | the tool layer: synthesis script, tool names, wrappers and tool notes (`tools/README.rst`) |
 | `runs/` | run table, run records, `signoff.csv` |
 
@@ -323,19 +350,20 @@ Verilator, KLayout and the ASAP7 kit, and the synthesis, place-and-route, simula
   write slack on the 1.6 and 1.7 layouts; `make mem-lockstep` and `make mem-lockstep-bad` run the lockstep comparison
   with 1.6 and its fault cases. Any target of the 1.7 flow runs as `make mem-TARGET` (for example `make mem-place`).
 
-- `make speed-handoff`: release 1.8 from an empty build folder: the 1.7 layout (for the frozen table) beside the 1.8
-  flow in its copy (synthesis to the spare stage, `make speed-layout`), the sign-off under the release bars on
+- `make speed-handoff`: release 1.8.1 (release 1.8 with the register block's mends) from an empty build folder: the
+  1.7 layout (for the frozen table) beside the 1.8.1 flow in its copy (synthesis to the spare stage, `make speed-layout`), the sign-off under the release bars on
   `signoff/rxeq_1200.toml`, the margins and arrivals (`make speed-margins`), the power breakdown (`make
   speed-breakdown`), every own check with the spare report and the 1.8 checks (`make speed-checks`: the outline, the
   floorplan check's bad copy, the SRAM gate test over eleven SRAMs and its tied copy among them), and the views at 833
-  ps with their checks (`make speed-views`). It took 42 minutes on this machine beside other runs (speed-signoff run). `make
-  speed-record` renews the 1.8 record; `make speed-classes SPEED_STAGE=...` ranks the failing endpoints of a stage by
+  ps with their checks (`make speed-views`). It took 24 minutes on this machine beside CI for 1.8.1 (speed-mend release
+  run; 42 minutes for 1.8). `make speed-record` renews the record; `make speed-bench-909` runs the copy's bench, coverage and mutant
+  check at 909 ps, where the bench's swap test can place its request; `make speed-classes SPEED_STAGE=...` ranks the failing endpoints of a stage by
   class with the stages on either side; `make speed-read-write` gives every bank's read and write slack on the 1.7 and
   1.8 layouts; `make speed-leakage` the standard-cell leakage by threshold voltage; `make speed-lockstep` and `make
   speed-lockstep-bad` run the lockstep comparison with 1.7 and its fault cases. Any target of the 1.8 flow runs as
   `make speed-TARGET` (for example `make speed-place`).
 
-The test command is `make ci` (run by `.ci/run`; 13 minutes 33 seconds on this machine for its 21 steps in a clean clone at 5040bb5, with a bare PATH and an empty HOME, beside the 1.8 release run, two DRC draws and a sign-off of an earlier release; 13:26 of them in the steps). Its 21 steps run in nine groups side by side, each group
+The test command is `make ci` (run by `.ci/run`; 9 minutes 13 seconds on this machine for its 21 steps in a clean clone at c7056ab, with a bare PATH and an empty HOME, beside the 1.8.1 release run). Its 21 steps run in nine groups side by side, each group
 in its own copy of the sources under `build/ci` with its own build folder, one group for every two cores, and each step
 keeps its log in `build/ci/logs`; a failing step fails the run, and the last lines list every step's result and time.
 The steps: the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement
@@ -351,9 +379,9 @@ equivalence of that netlist with the 1.5 RTL, `signoff run --early` on it, `sign
 global placement with the floorplan check, the equivalence of that netlist with the RTL, `signoff run --early` on the
 placed layout and `signoff run --only lock,design,bench` on `signoff/rxeq_1100_area.toml`, and for release 1.7 the same
 on `signoff/rxeq_1100_mem.toml` with the 1.7 outline check, and the short lockstep comparison with 1.6, and for
-release 1.8 the same on `signoff/rxeq_1200.toml` with the outline check on the 1.8 netlist, and the short lockstep
-comparison with 1.7 (six bench runs, the swap run among them, and a short random run with swaps). The 1.8 bench step
-gives SIGNOFF PARTIAL with the swap test open on its pending row.
+release 1.8.1 the same on `signoff/rxeq_1200.toml` with the outline check on the 1.8.1 netlist, and the short lockstep
+comparison of 1.7 with release 1.8's sources (six bench runs, the swap run among them, and a short random run with
+swaps). The 1.8.1 bench step gives SIGNOFF PARTIAL with the swap test open on its pending row.
 
 ## State
 
@@ -365,7 +393,8 @@ Figures in this README come from the runs it names: 1.0 from signoff-closure (co
 a831b32 and the release run at d3ba1fb), 1.7 from mem-layout, mem-power, mem-lockstep, mem-record, mem-signoff and
 mem-drc (the layout of 2362baa and the release run at 29951f8), 1.7.1 from the 1.7.1 record and release runs in
 mem-signoff (a92c1e5 and 7179eb4), 1.8 from speed-layout, speed-record, speed-signoff, speed-lockstep and speed-drc
-(the record at f28f3de and the release run at c4ad3bb). `doc/release.rst` describes the ten releases. RTL was frozen at commit 5723790 and
+(the record at f28f3de and the release run at c4ad3bb), 1.8.1 from speed-mend (the record at 09cfd98 and the release
+run at 637f5fd). `doc/release.rst` describes the eleven releases. RTL was frozen at commit 5723790 and
 changed once after that, at 2086ec0, for the hand-off review's full-scan finding (`doc/design_review.rst`, H1). Release 1.1
 changes RTL only through the patch `eco/framing/rtl.patch`, releases 1.2 and 1.3 not at all, release 1.4 only through
 `eco/stop/rtl.patch`, for the plan's release 1.4 section and the design review's rows U1 to U3, and release 1.5 only
@@ -373,7 +402,9 @@ through `power/rtl.patch`, for the plan's release 1.5 section (the SRAM gates) a
 1.6 changes no RTL: its netlist is that of 1.5, byte for byte. Release 1.7 changes RTL only through `mem/rtl.patch`
 (the split banks, for the plan's release 1.7 section) and `mem/rtl_power.patch` (the activity-following capture and
 adaptation enables, for the power goal that the split put out of reach: 38.18 mW by the stage estimate of the first
-1.7 layout), each proved against 1.6 by the lockstep comparison.
+1.7 layout), each proved against 1.6 by the lockstep comparison. Release 1.8 changes no RTL. Release 1.8.1 changes RTL
+only through `speed/3_rtl.patch`, for two faults of the core register block that the bench's new tests
+(`speed/2_bench.patch`, committed first) showed failing on the 1.8 RTL.
 
 Release 1.7: the record run (`make mem-record` at 653242d on the layout of 2362baa) gave SIGNOFF OPEN, 26 checks
 passing and power, IR and the power goal open, and the release run (`make mem-handoff` in a clean clone at 29951f8)
@@ -411,6 +442,21 @@ speed-handoff` in a clean clone at c4ad3bb) gave SIGNOFF FAIL under the release 
 checks passing (record among them), with every own check and view check passing and the record's DEF and netlist
 rebuilt byte for byte. Release 1.8 is therefore not signed off; SIGNOFF PASS for it waits on a bench whose swap test
 can place its request at 833 ps.
+
+Release 1.8.1: the mended RTL on the 1.8 flow, a new layout on every layer, met every timing, clock, power, IR and
+layout target (`runs/speed-mend.rst`). The record run (`make speed-record` at 09cfd98) gave SIGNOFF OPEN, 26 checks
+passing, the sign-off's fault check among them (the gap and resets runs fail on the 1.8 RTL), and bench, coverage,
+mutants and the gate-level runs open on the swap test's pending rows, as for 1.8. The release run (`make
+speed-handoff` in a clean clone at 637f5fd, 24 minutes) rebuilt the record's DEF and netlist byte for byte (DEF
+`44f30f2dd2916d82`, netlist `9bde42442715b88f` by SHA-256 prefix; the 1.7 DEF `f96c8c12a7b937fb` as before) and gave
+SIGNOFF FAIL under the release bars on bench, coverage, mutants and gatesim alone, 27 checks passing (fault check and
+record among them), with the margins, the power breakdown, every own check and the views with their checks passing.
+Release 1.8.1 is therefore not signed off either, on the same four items alone; SIGNOFF PASS waits, as for 1.8, on a
+bench whose swap test can place its request at 833 ps.
+
+Since 1.8, `speed/` holds the bench's tests and the mend, `signoff/rxeq_1200.toml` the two faults of the fault check,
+the lockstep comparison of 1.7 and 1.8 builds its 1.8 side from release 1.8's own sources, and the spare stage of the
+1.8 copy allows 4.5 um; no file of the 1.0 to 1.7 layouts changed.
 
 Since 1.7, the Makefile includes `speed/speed.mk`, CI runs the 1.8 steps in two more groups, and `mem/mem.mk` gained
 the 1.7.1 trace and lost the stand-in measurement; no file of the 1.0 to 1.7 layouts changed. In a clone at c950ca5,
@@ -491,18 +537,24 @@ its steps side by side, review rows W1 to W4, the derivative of 1.7 with memorie
 new layout in the slot of 1.6, with its [frozen] table against 1.6 for ports, pins, pin order and outline, the lockstep
 comparison with 1.6 and its two fault cases, the floorplan check of 1.7 and its bad copy, both gates of each bank on one
 net with the partner skew listed, the read and write slack of every bank, the SRAM gate test over eleven SRAMs, the
-activity-following capture and adaptation enables, review rows X1 to X3), and every target in the tables above but the
-V3 row and the power and IR items of 1.7, which the sign-off leaves open.
-`signoff/pending` holds three rows, all of release 1.7: its power, IR and power goal items, which the sign-off cannot
-judge while the locked limits of 1.7 keep a fixed power for fakeram_256x64, a macro that 1.7 does not have (State,
-release 1.7).
+activity-following capture and adaptation enables, review rows X1 to X3), 1.7.1 (1.7's power and IR signed off on its
+mended limits), the 1200 MHz grade of 1.8 on its own layout, the core register block's two mends of 1.8.1 with their
+tests and the sign-off's fault check, and every target in the tables above but the V3 row and the bench items at 833 ps.
+`signoff/pending` holds four rows, all of `rxeq_1200` (releases 1.8 and 1.8.1): bench, coverage, mutants and the
+gate-level runs, which the bench's swap test stops at 833 ps (State, releases 1.8 and 1.8.1).
 
 Open, and written down where they stand:
 
-- Release 1.7: power, IR and the power goal are open in the sign-off (`signoff/pending`), because the locked limits of
-  1.7 keep a fixed power for fakeram_256x64, which 1.7 does not have; measured beside the sign-off on the locked limits
-  without that line, 37.42 mW (goal 38.0 mW) and 1.04% and 0.68% of IR drop. Under the release bars the sign-off
-  therefore ends in SIGNOFF FAIL on those three items alone.
+- Releases 1.8 and 1.8.1: bench, coverage, mutants and the gate-level runs are open in the sign-off
+  (`signoff/pending`), because the locked bench's swap test stops on its own plan at 833 ps; under the release bars the
+  sign-off therefore ends in SIGNOFF FAIL on those four items alone. At 909 ps the 1.8.1 RTL and bench pass every run,
+  99.6% of lines and 99.3% of branches, 29 of 30 and 20 of 20 mutants (`make speed-bench-909`).
+- Release 1.8.1's thinner margins, though met: setup +7.7 ps on a snapshot SRAM's chip enable (+13.1 ps in 1.8), skew
+  74.8 ps of 80 (65.1 ps), the snapshot bank 1 upper half's SRAM gate enable +7.4 ps (+25.3 ps), worst regional enable
+  +67.7 ps (+87.0 ps); causes not traced. Spare group 21 stands 4.1 um from its point (stage limit 4.5 um for 1.8.1).
+  The HOLD state's 30 core edges suit clk_core up to about 1.4 GHz. The new reset tests sample six reset lengths a
+  start edge, and a repeated SRAM write cannot be seen at the ports. No lockstep comparison of 1.8 and 1.8.1 was run.
+- Releases 1.0 to 1.8 carry the two faults of the core register block that 1.8.1 mends, and keep their layouts.
 - Release 1.7's thinnest margins, though met: the snapshot halves' SRAM gate enables (+50.1 ps of setup, against
   +169.3 ps for the worst SRAM gate of 1.6), FF hold +6.6 ps at `scan_in[5]` (+8.8 ps in 1.6), setup +25.7 ps on the
   kernel store's read to its own write (+34.1 ps), and the decision outputs +132.2 ps (+156.6 ps). The flow's timer
