@@ -439,7 +439,7 @@ active coefficient registers are kept. ``dec_valid`` is 0. Input words are dropp
 low until the core is out of reset, and the access is then performed. An access that the core answered by edge 3 keeps that
 answer where its acknowledge has already reached the register front end, and ``reg_ack`` can then rise after a short reset.
 Otherwise it is held in the same way, and performed again once the core is out of reset and no earlier than 30 core edges
-after edge 4, when a front end that caught the acknowledge has taken the answer. The read data are always those of the
+after edge 4, by which time a front end that caught the acknowledge has taken the answer. The read data are always those of the
 access that is answered, and a write answered at the port is not performed again.
 
 Register-domain reset alone (``rst_reg_n`` low). The register front end returns to idle, and ``reg_ack`` and ``reg_rdata`` are 0.

@@ -770,8 +770,8 @@ Open items and what is not checked
   lies within 22 um of a group.
 * The HOLD state's 30 core edges cover the front end's two clk_reg periods at clk_core up to about 1.4 GHz; a faster
   core clock would need more.
-* The new reset tests sample six reset lengths for each start edge (16 lengths from 3 to 40 across the three windows),
-  and a repeated SRAM write cannot be seen at the ports (``doc/verification.rst``).
+* A repeated SRAM write cannot be seen at the ports, so the reset tests judge writes on ADAPT alone
+  (``doc/verification.rst``).
 * No lockstep comparison of 1.8 and 1.8.1 was run.
 * As for 1.8: V3's arrival wording, the SRAM gate test's logic-only judgement, the mutants on the SE pins set aside by
   the sign-off, the RTL compare points that rest on random simulation, the SRAMs' typical-only timing and power, DRC

@@ -840,7 +840,8 @@ Release 1.8.1 runs
 
 Release 1.8.1 adds two tests to the bench, in ``speed/2_bench.patch``, written from the specification's Swap and Resets
 sections. The locked bench files and patches stay as they are; the bench still has twelve runs, and the tests go into
-the gap and resets runs, adding about 1.8 s of CPU.
+the gap and resets runs. In the record run the resets run took 13.4 s of CPU and the twelve runs 23.0 s; most of it is
+the equalizer's filters, which the reset's gate enables clock through every reset edge of the sweep.
 
 * gap run, a SWAP request at the end of a copy. Sets 3 and 5 hold kernels that give different decisions. A swap to set 3
   is taken by a start word, and a write of SWAP = 0x80000005 is planned so that its edge c comes 38 to 54 core edges
@@ -851,24 +852,21 @@ the gap and resets runs, adding about 1.8 s of CPU.
   is a bench error. A SWAP write without bit 31 must change SET alone.
 * resets run, a core reset against register accesses. Gradient entry 0xC05, kernel entry 51 and snapshot bank 1 entry
   77 are written, and reads of the gradient entry and of word 0 of the other two meet a core reset whose pin falls after
-  every core edge from the rise of ``reg_req`` to six edges past the answer, with six lengths from 3 to 40 edges for
-  each start (294 cases a window). Every answer must equal the entry, and ``reg_ack`` and ``reg_rdata`` must hold while
-  the requester keeps ``reg_req`` high one more clk_reg period. Writes of ADAPT meet the same resets with five lengths
-  (245 cases): ADAPT shows whether a write was performed after the reset, because the reset clears it. A write whose
+  every core edge from the rise of ``reg_req`` to six edges past the answer, with every length from 3 to 40 edges for
+  each start (1,862 cases a window at 833 ps). Every answer must equal the entry, and ``reg_ack`` and ``reg_rdata`` must
+  hold while the requester keeps ``reg_req`` high one more clk_reg period. Writes of ADAPT meet the same resets (1,862
+  cases): ADAPT shows whether a write was performed after the reset, because the reset clears it. A write whose
   ``reg_ack`` rose two clk_reg edges after edge 4 of the reset or earlier was answered before the reset and must leave
   ADAPT at its reset value; a later one must have been performed once, after the reset.
 
 Both tests fail on the 1.8 RTL. The sign-off configuration lists that RTL as two faults (``speed/faults/unmended.patch``
 makes the copy without ``speed/3_rtl.patch``) that the gap and resets runs must catch, and the sign-off's fault check
-passed in the 1.8.1 record run: one of 17 swap cases took the old set without a refusal, 9, 6 and 6 of 294 reads
-returned 0, and 58 of 245 writes were performed twice or not at all (``runs/speed-mend.rst``). On the mended RTL every
+passed in the 1.8.1 record run: one of 17 swap cases took the old set without a refusal, 35, 36 and 35 of 1,862 reads
+returned 0, and 230 of 1,862 writes were performed twice or not at all (``runs/speed-mend.rst``). On the mended RTL every
 case passes, at 833 ps in the sign-off and at 909 ps in ``make speed-bench-909``, where the bench's swap test runs too.
 
 What these tests do not check:
 
-* Every reset length. Each start edge gets six of the 38 lengths from 3 to 40 (16 distinct lengths over the three
-  windows), because the full cross costs about 3.5 s of CPU a window in every run that the gate-level and mutant
-  checks repeat.
 * A repeated SRAM write, which leaves the same entry and cannot be told from one at the ports.
 * A different synchronizer depth. The write check dates the core's answer two clk_reg edges before ``reg_ack``, as the
   specification's two-stage synchronizer gives.

@@ -52,21 +52,25 @@ The new tests are written from the specification and run in two of the bench's t
 ``doc/verification.rst``). On the mended copy, in the record run's bench::
 
   SWAP request at the end of a copy: 17 cases run, 17 passed (8 refused, 9 took set 5; edge c 38 to 54 core edges after the start word)
-  read of gradient entry C05 with a core reset: 294 cases run, 294 passed (reset after edges 0 to 48 of the request, 6 lengths from 3 to 40 edges)
-  read of kernel entry 51, word 0 with a core reset: 294 cases run, 294 passed (reset after edges 0 to 48 of the request, 6 lengths from 4 to 40 edges)
-  read of snapshot bank 1 entry 77, word 0 with a core reset: 294 cases run, 294 passed (reset after edges 0 to 48 of the request, 6 lengths from 5 to 40 edges)
-  write of ADAPT with a core reset: 245 cases run, 245 passed (175 answered before the reset)
+  read of gradient entry C05 with a core reset: 1862 cases run, 1862 passed (reset after edges 0 to 48 of the request, 38 lengths from 3 to 40 edges)
+  read of kernel entry 51, word 0 with a core reset: 1862 cases run, 1862 passed (reset after edges 0 to 48 of the request, 38 lengths from 3 to 40 edges)
+  read of snapshot bank 1 entry 77, word 0 with a core reset: 1862 cases run, 1862 passed (reset after edges 0 to 48 of the request, 38 lengths from 3 to 40 edges)
+  write of ADAPT with a core reset: 1862 cases run, 1862 passed (874 answered before the reset; reset after edges 0 to 48 of the request, 38 lengths from 3 to 40 edges)
 
 and on the 1.8 RTL, in the sign-off's fault check of the same record run (the copy made without ``speed/3_rtl.patch``,
 ``speed/faults/unmended.patch``), each fails::
 
   SWAP request at the end of a copy: 1 of 17 cases neither refused nor took set 5, first lead 46: SWAP_REFUSED 0, STATUS 20f, SWAP 00000003, 0 decision words against set 3 and 64 against set 5 differ
-  read of gradient entry C05 with a core reset: 9 of 294 answers differ from the entry 00abcdef, first reset after edge 15 for 18 edges read 00000000
-  read of kernel entry 51, word 0 with a core reset: 6 of 294 answers differ from the entry c0de0033, first reset after edge 19 for 14 edges read 00000000
-  read of snapshot bank 1 entry 77, word 0 with a core reset: 6 of 294 answers differ from the entry 2468ace1, first reset after edge 17 for 16 edges read 00000000
-  write of ADAPT with a core reset: 58 of 245 cases performed twice or not at all, first reset after edge 14 for 3 edges, answered before it, ADAPT 00000001
+  read of gradient entry C05 with a core reset: 35 of 1862 answers differ from the entry 00abcdef, first reset after edge 14 for 19 edges read 00000000
+  read of kernel entry 51, word 0 with a core reset: 36 of 1862 answers differ from the entry c0de0033, first reset after edge 14 for 19 edges read 00000000
+  read of snapshot bank 1 entry 77, word 0 with a core reset: 35 of 1862 answers differ from the entry 2468ace1, first reset after edge 14 for 19 edges read 00000000
+  write of ADAPT with a core reset: 230 of 1862 cases performed twice or not at all, first reset after edge 26 for 3 edges, answered before it, ADAPT 00000002
 
-The bench's other ten runs
+The failing reads lie on a diagonal, a reset starting 14 to 20 edges after the request and ending about 33 edges after
+it, where the front end catches the acknowledge just before the reset withdraws it. The first form of the resets test
+took six lengths for each start edge (294 cases a window) and caught 9, 6 and 6 of these reads and 58 of 245 writes on
+the 1.8 RTL; it was widened to every length from 3 to 40, as the tests were asked for, before the final record and
+release runs. The resets run then takes 13.4 s of CPU and the bench 23.0 s (record run). The bench's other ten runs
 are unchanged and pass; its swap run still stops on its own plan at 833 ps, as in 1.8. ``make speed-bench-909`` runs
 the same copy's bench, coverage and mutant check at 909 ps, where that test places its request: 16 of 16 bench items,
 99.63% of lines and 99.31% of branches, 29 of 30 and 20 of 20 mutants caught.

@@ -240,8 +240,8 @@ The 1.8.1 mend's own targets, from the issue that asked for it and `signoff/rxeq
 | Target | Limit | Measured |
 |---|---|---|
 | SWAP request decoded on every core edge around the end of a copy | refused, or the requested kernel in use with SWAP.SET reading its set | 17 of 17 cases (8 refused, 9 took set 5); on the 1.8 RTL one case took the old set with no refusal |
-| Reads of a gradient, kernel and snapshot entry against a core reset from the request to past the answer, 3 to 40 edges long | every answer equal to the entry | 294 of 294 cases in each window (six lengths a start edge); on the 1.8 RTL 9, 6 and 6 returned 0 |
-| Writes against the same resets | one answered before the reset not performed again after it | 245 of 245 cases; on the 1.8 RTL 58 performed twice or not at all |
+| Reads of a gradient, kernel and snapshot entry against a core reset from the request to past the answer, 3 to 40 edges long | every answer equal to the entry | 1,862 of 1,862 cases in each window (every start edge with every length); on the 1.8 RTL 35, 36 and 35 returned 0 |
+| Writes against the same resets | one answered before the reset not performed again after it | 1,862 of 1,862 cases; on the 1.8 RTL 230 performed twice or not at all |
 | The tests fail on the RTL they mend | sign-off fault check | passes: the gap and resets runs fail on the copy without `speed/3_rtl.patch` |
 | Ports, pins, pin order, outline against 1.7 | unchanged | frozen check passes (ports, pins, pin order, outline) |
 | Margins of 1.8 | recorded before and after | setup +7.7 ps (+13.1), FF hold +8.6 ps (+7.5), decision outputs +106.2 ps (+98.8), skew 74.8 ps (65.1), worst regional enable +67.7 ps (+87.0), worst SRAM gate enable +7.4 ps (+25.3); causes not traced (`runs/speed-mend.rst`) |
@@ -552,8 +552,8 @@ Open, and written down where they stand:
 - Release 1.8.1's thinner margins, though met: setup +7.7 ps on a snapshot SRAM's chip enable (+13.1 ps in 1.8), skew
   74.8 ps of 80 (65.1 ps), the snapshot bank 1 upper half's SRAM gate enable +7.4 ps (+25.3 ps), worst regional enable
   +67.7 ps (+87.0 ps); causes not traced. Spare group 21 stands 4.1 um from its point (stage limit 4.5 um for 1.8.1).
-  The HOLD state's 30 core edges suit clk_core up to about 1.4 GHz. The new reset tests sample six reset lengths a
-  start edge, and a repeated SRAM write cannot be seen at the ports. No lockstep comparison of 1.8 and 1.8.1 was run.
+  The HOLD state's 30 core edges suit clk_core up to about 1.4 GHz. A repeated SRAM write cannot be seen at the
+  ports. No lockstep comparison of 1.8 and 1.8.1 was run.
 - Releases 1.0 to 1.8 carry the two faults of the core register block that 1.8.1 mends, and keep their layouts.
 - Release 1.7's thinnest margins, though met: the snapshot halves' SRAM gate enables (+50.1 ps of setup, against
   +169.3 ps for the worst SRAM gate of 1.6), FF hold +6.6 ps at `scan_in[5]` (+8.8 ps in 1.6), setup +25.7 ps on the
