@@ -751,9 +751,9 @@ Start utilization of the L                  66.44%                              
 ==========================================  ======================================  ======================================
 
 Throughput (968 per 1000 cycles) and latency (exactly 10 cycles) are those of 1.8. The record run (``make
-speed-record`` at ``09cfd98``) gave SIGNOFF OPEN with 26 checks passing, the new fault check among them, and bench,
+speed-record`` on the tree of ``7bbb246``, and first at ``09cfd98``) gave SIGNOFF OPEN with 26 checks passing, the new fault check among them, and bench,
 coverage, mutants and gatesim open on the bench's swap test at 833 ps, as in 1.8. The release run (``make
-speed-handoff`` in a clean clone at ``637f5fd``) rebuilt the same DEF and netlist (``44f30f2dd2916d82``,
+speed-handoff`` in a clean clone at ``7bbb246``) rebuilt the same DEF and netlist (``44f30f2dd2916d82``,
 ``9bde42442715b88f``) and gave SIGNOFF FAIL under the release bars on those four items alone, 27 checks passing (fault
 check and record among them), with every own check and view check passing (``runs/speed-mend.rst``).
 

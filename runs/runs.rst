@@ -550,7 +550,7 @@ place-and-route tool's own timer on placement parasitics, ideal clocks before th
      - n/a
      - n/a
      - 0 (137 of 247 windows drawn in ten draws)
-   * - `speed-mend <speed-mend.rst>`_ (release 1.8.1, ``make speed-record``, SIGNOFF OPEN on the four pending items of the bench's swap test)
+   * - `speed-mend <speed-mend.rst>`_ (release 1.8.1, ``make speed-record``, SIGNOFF OPEN on the four pending items of the bench's swap test; repeated on the tree of 7bbb246 with the same figures)
      - 09cfd98
      - GDS, sign-off
      - 49,150 (744 spares)
@@ -561,7 +561,7 @@ place-and-route tool's own timer on placement parasitics, ideal clocks before th
      - n/a
      - 0 (140 of 247 windows drawn in nine draws)
    * - `speed-mend <speed-mend.rst>`_ (release 1.8.1, ``make speed-handoff`` under the release bars: the four swap-test items fail)
-     - 637f5fd
+     - 7bbb246
      - GDS, sign-off, views
      - 49,150 (744 spares)
      - 7,090

@@ -90,39 +90,43 @@ every row sample within 20.62 um of a group centre (limit 22 um).
 Record run (speed-record)
 -------------------------
 
-``make speed-record`` at ``09cfd98`` with the pending rows of the next commit not yet written, on that layout and the
-1.7 layout of the same build folder. It took 12 minutes::
+``make speed-record`` on the working tree of ``7bbb246`` (its widened reset tests not yet committed), on that layout
+and the 1.7 layout of the same build folder. It took 10 minutes::
 
-  PASS  frozen       4 of 4 items passed, 171 s
-  PASS  slack        36 of 36 items passed, 157 s
-  PASS  lvs          7 of 7 items passed, 254 s
-  PASS  routing      6 of 6 items passed, 369 s
-  PASS  clocks       16 of 16 items passed, 371 s
-  PASS  power        4 of 4 items passed, 408 s
-  PASS  ir           2 of 2 items passed, 482 s
-  PASS  drc          3 of 3 items passed, 482 s
+  PASS  frozen       4 of 4 items passed, 149 s
+  PASS  slack        36 of 36 items passed, 144 s
+  PASS  lvs          7 of 7 items passed, 215 s
+  PASS  routing      6 of 6 items passed, 317 s
+  PASS  clocks       16 of 16 items passed, 331 s
+  PASS  power        4 of 4 items passed, 400 s
+  PASS  ir           2 of 2 items passed, 440 s
+  PASS  drc          3 of 3 items passed, 413 s
   PASS  goals        5 of 5 items passed, 0 s
-  PASS  faults       2 of 2 items passed, 133 s
-  OPEN  bench        15 of 16 items passed, 97 s
-  OPEN  gatesim      22 of 24 items passed, 419 s
+  PASS  faults       2 of 2 items passed, 111 s
+  OPEN  bench        15 of 16 items passed, 104 s
+  OPEN  gatesim      22 of 24 items passed, 357 s
   figures: ... synth_cells=41034 ... power_mw=41.093 period_ns=0.833 setup_slack_ns=0.007668 hold_slack_ns=0.008618
   SIGNOFF OPEN rxeq_1200 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, record
+
+A first record run at ``09cfd98``, with the first form of the reset tests, gave the same verdict and the same figures,
+which it wrote to ``runs/signoff.csv``; the second left that file unchanged.
 
 Every check of the layout passes, and the four open items are 1.8's, on the bench's swap test at 833 ps.
 
 Release run (speed-handoff)
 ---------------------------
 
-``make speed-handoff`` in a clean clone at ``637f5fd`` (beside the project's folder, so that the lock check runs), from
-an empty build folder, beside ``.ci/run`` on another clone. It took 24 minutes. The 1.7 and 1.8.1 layouts are
+``make speed-handoff`` in a clean clone at ``7bbb246`` (beside the project's folder, so that the lock check runs), from
+an empty build folder, beside ``.ci/run`` on another clone. It took 23 minutes. A first release run at ``637f5fd``,
+with the first form of the reset tests, gave the same verdict on the same DEF and netlist in 24 minutes. The 1.7 and 1.8.1 layouts are
 byte-identical to the record's (1.7 DEF ``f96c8c12a7b937fb`` as in every earlier rebuild, 1.8.1 DEF
 ``44f30f2dd2916d82`` and netlist ``9bde42442715b88f``, SHA-256 prefixes)::
 
-  FAIL  bench        15 of 16 items passed, 192 s
-  PASS  frozen       4 of 4 items passed, 266 s
-  PASS  slack        36 of 36 items passed, 336 s
-  FAIL  gatesim      22 of 24 items passed, 574 s
-  PASS  faults       2 of 2 items passed, 98 s
+  FAIL  bench        15 of 16 items passed, 145 s
+  PASS  slack        36 of 36 items passed, 191 s
+  PASS  frozen       4 of 4 items passed, 216 s
+  FAIL  gatesim      22 of 24 items passed, 463 s
+  PASS  faults       2 of 2 items passed, 117 s
   PASS  record       18 of 18 items passed, 0 s
   SIGNOFF FAIL rxeq_1200 (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels
 
@@ -190,8 +194,8 @@ Own checks and views
 shift, four-state run, SLVT count, utilization script, spare rules and report, outline, the floorplan check's bad
 copy and the SRAM gate test over eleven SRAMs with its tied copy) and ``make speed-views`` (GDS, abstract, SS, FF and
 TT models with their bad copies failing) passed on the record's layout in the working tree and again in the release
-run. CI (``.ci/run`` on a clean clone at ``c7056ab``, bare PATH, empty HOME) passed its 21 steps in 9 minutes 13
-seconds; its 1.8.1 bench step gives SIGNOFF PARTIAL with the swap test open on its pending row, and the new tests pass
+run. CI (``.ci/run`` on a clean clone at ``7bbb246``, bare PATH, empty HOME) passed its 21 steps in 7 minutes 40
+seconds (9 minutes 13 seconds at ``c7056ab`` with the first form of the tests); its 1.8.1 bench step gives SIGNOFF PARTIAL with the swap test open on its pending row, and the new tests pass
 there.
 
 Not checked

@@ -26,7 +26,7 @@ edge of the corner region, histogram banks in the east leg, the notch (ADC back 
 | 1.7, memories of one generator: the 1.6 slice with fakeram7_128x64 halves in the 1.6 slot | 038d157 (tag `v1.7` where tags are kept) | mem-record (layout of 2362baa); mem-signoff: `make mem-handoff` at 29951f8 | not signed off: power, IR and the power goal stay open (SIGNOFF OPEN in the record; SIGNOFF FAIL under the release bars on those three alone, 27 checks passing) because the locked limits keep a fixed power for fakeram_256x64, which 1.7 does not have; measured beside the sign-off, 37.42 mW against a goal of 38.0 mW and IR 1.04%; every own check and view check passing (State) |
 | 1.7.1, the 1.7 layout on its mended limits | 85073c0 (tag `v1.7.1` where tags are kept) | mem-record (1.7.1, at a92c1e5 on the 1.7 layout); mem-signoff (1.7.1): `make mem-handoff` at 7179eb4 | signed off: SIGNOFF PASS under the release bars (30 passed), 37.42 mW against a goal of 38.0 mW and IR 1.04% from the sign-off's own checks, every own check and view check passing; the layout, DEF and netlist of 1.7, byte for byte |
 | 1.8, 1200 MHz speed grade of 1.7, closed at 833 ps | f3db61e (tag `v1.8` where tags are kept) | speed-record (at f28f3de); speed-signoff: `make speed-handoff` at c4ad3bb | not signed off: SIGNOFF FAIL under the release bars on bench, coverage, mutants and gatesim alone (26 checks passing), because the locked bench's swap test stops on its own plan at 833 ps; every timing, clock, power (40.91 mW against 43.5 mW), IR and layout target met, every own check and view check passing (State) |
-| 1.8.1, the core register block's SWAP and reset mends on 1.8 | b65aea0 (tag `v1.8.1` where tags are kept) | speed-mend record at 09cfd98; speed-mend release run: `make speed-handoff` at 637f5fd | not signed off, as 1.8: SIGNOFF FAIL under the release bars on bench, coverage, mutants and gatesim alone (27 checks passing, the fault check of the two mends among them), because the locked bench's swap test stops on its own plan at 833 ps; every timing, clock, power (41.09 mW against 43.5 mW), IR and layout target met, every own check and view check passing (State) |
+| 1.8.1, the core register block's SWAP and reset mends on 1.8 | b65aea0 (tag `v1.8.1` where tags are kept) | speed-mend record on the tree of 7bbb246 (first at 09cfd98); speed-mend release run: `make speed-handoff` at 7bbb246 | not signed off, as 1.8: SIGNOFF FAIL under the release bars on bench, coverage, mutants and gatesim alone (27 checks passing, the fault check of the two mends among them), because the locked bench's swap test stops on its own plan at 833 ps; every timing, clock, power (41.09 mW against 43.5 mW), IR and layout target met, every own check and view check passing (State) |
 
 Release 1.1 is an ECO on the 1.0 layout. Its RTL, constraint, model and bench changes are patches in `eco/framing/`, applied
 to a copy of the sources. The RTL, bench, model, vectors, constraints and flow scripts of release 1.0 are unchanged since
@@ -117,7 +117,7 @@ from the power runs (`runs/power-signoff.rst`; the record with the layout of 434
 the same figures on byte-identical DEF files), release 1.6 figures from the area runs (`runs/area-layout.rst`,
 `runs/area-signoff.rst`; the record with the layout of a831b32 and the release run at d3ba1fb gave the same figures on
 byte-identical DEF files), release 1.7 figures from the mem runs (`runs/mem-layout.rst`, `runs/mem-power.rst`,
-`runs/mem-signoff.rst`; the record with the layout of 2362baa and the release run at 29951f8 gave the same figures on byte-identical DEF files; power and IR from the 1.7.1 runs on the same layout), release 1.8 figures from the speed runs (`runs/speed-layout.rst`, `runs/speed-signoff.rst`; the record at f28f3de and the release run at c4ad3bb gave the same figures on byte-identical DEF files), release 1.8.1 figures from the speed-mend runs (`runs/speed-mend.rst`; the record at 09cfd98 and the release run at 637f5fd). The 1.2 targets are those of 1.0 but the clk_core period of 909 ps, a symbol latency of exactly 10 cycles and the
+`runs/mem-signoff.rst`; the record with the layout of 2362baa and the release run at 29951f8 gave the same figures on byte-identical DEF files; power and IR from the 1.7.1 runs on the same layout), release 1.8 figures from the speed runs (`runs/speed-layout.rst`, `runs/speed-signoff.rst`; the record at f28f3de and the release run at c4ad3bb gave the same figures on byte-identical DEF files), release 1.8.1 figures from the speed-mend runs (`runs/speed-mend.rst`; the records at 09cfd98 and on the tree of 7bbb246 and the release run at 7bbb246 gave the same figures on byte-identical DEF files). The 1.2 targets are those of 1.0 but the clk_core period of 909 ps, a symbol latency of exactly 10 cycles and the
 SRAM power for IR scaled to the clock; 1.3, 1.4, 1.5, 1.6 and 1.7 keep those of 1.2, but that 1.6 and 1.7 start at 65% or more
 of the smaller L. The 1.8 targets are those of 1.7 at a clk_core period of 833 ps, with the fixed SRAM powers scaled to
 1.2 GHz and a power goal of at most 43.5 mW; 1.8.1 keeps those of 1.8.
@@ -235,7 +235,7 @@ The 1.8 grade's own targets, goals in `signoff/rxeq_1200.toml` and the review's 
 | Bench at 833 ps | every test passes | 11 of 12; the swap test stops on its own plan (its SWAP write does not fit inside one block at 833 ps) and, with it, the coverage, mutant and gate-level runs: pending, see State |
 | DRC windows seen drawn | recorded | 137 of 247 in ten draws, every draw passing; 50 outside the notch not seen drawn (`runs/speed-drc.rst`) |
 
-The 1.8.1 mend's own targets, from the issue that asked for it and `signoff/rxeq_1200.toml` (record run):
+The 1.8.1 mend's own targets, the bench's new tests and the fault check of `signoff/rxeq_1200.toml` (record run):
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -355,7 +355,7 @@ Verilator, KLayout and the ASAP7 kit, and the synthesis, place-and-route, simula
   `signoff/rxeq_1200.toml`, the margins and arrivals (`make speed-margins`), the power breakdown (`make
   speed-breakdown`), every own check with the spare report and the 1.8 checks (`make speed-checks`: the outline, the
   floorplan check's bad copy, the SRAM gate test over eleven SRAMs and its tied copy among them), and the views at 833
-  ps with their checks (`make speed-views`). It took 24 minutes on this machine beside CI for 1.8.1 (speed-mend release
+  ps with their checks (`make speed-views`). It took 23 minutes on this machine beside CI for 1.8.1 (speed-mend release
   run; 42 minutes for 1.8). `make speed-record` renews the record; `make speed-bench-909` runs the copy's bench, coverage and mutant
   check at 909 ps, where the bench's swap test can place its request; `make speed-classes SPEED_STAGE=...` ranks the failing endpoints of a stage by
   class with the stages on either side; `make speed-read-write` gives every bank's read and write slack on the 1.7 and
@@ -363,7 +363,7 @@ Verilator, KLayout and the ASAP7 kit, and the synthesis, place-and-route, simula
   speed-lockstep-bad` run the lockstep comparison with 1.7 and its fault cases. Any target of the 1.8 flow runs as
   `make speed-TARGET` (for example `make speed-place`).
 
-The test command is `make ci` (run by `.ci/run`; 9 minutes 13 seconds on this machine for its 21 steps in a clean clone at c7056ab, with a bare PATH and an empty HOME, beside the 1.8.1 release run). Its 21 steps run in nine groups side by side, each group
+The test command is `make ci` (run by `.ci/run`; 7 minutes 40 seconds on this machine for its 21 steps in a clean clone at 7bbb246, with a bare PATH and an empty HOME, beside the 1.8.1 release run). Its 21 steps run in nine groups side by side, each group
 in its own copy of the sources under `build/ci` with its own build folder, one group for every two cores, and each step
 keeps its log in `build/ci/logs`; a failing step fails the run, and the last lines list every step's result and time.
 The steps: the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement
@@ -393,8 +393,8 @@ Figures in this README come from the runs it names: 1.0 from signoff-closure (co
 a831b32 and the release run at d3ba1fb), 1.7 from mem-layout, mem-power, mem-lockstep, mem-record, mem-signoff and
 mem-drc (the layout of 2362baa and the release run at 29951f8), 1.7.1 from the 1.7.1 record and release runs in
 mem-signoff (a92c1e5 and 7179eb4), 1.8 from speed-layout, speed-record, speed-signoff, speed-lockstep and speed-drc
-(the record at f28f3de and the release run at c4ad3bb), 1.8.1 from speed-mend (the record at 09cfd98 and the release
-run at 637f5fd). `doc/release.rst` describes the eleven releases. RTL was frozen at commit 5723790 and
+(the record at f28f3de and the release run at c4ad3bb), 1.8.1 from speed-mend (the record on the tree of 7bbb246
+and the release run at 7bbb246). `doc/release.rst` describes the eleven releases. RTL was frozen at commit 5723790 and
 changed once after that, at 2086ec0, for the hand-off review's full-scan finding (`doc/design_review.rst`, H1). Release 1.1
 changes RTL only through the patch `eco/framing/rtl.patch`, releases 1.2 and 1.3 not at all, release 1.4 only through
 `eco/stop/rtl.patch`, for the plan's release 1.4 section and the design review's rows U1 to U3, and release 1.5 only
@@ -444,10 +444,10 @@ rebuilt byte for byte. Release 1.8 is therefore not signed off; SIGNOFF PASS for
 can place its request at 833 ps.
 
 Release 1.8.1: the mended RTL on the 1.8 flow, a new layout on every layer, met every timing, clock, power, IR and
-layout target (`runs/speed-mend.rst`). The record run (`make speed-record` at 09cfd98) gave SIGNOFF OPEN, 26 checks
+layout target (`runs/speed-mend.rst`). The record run (`make speed-record` on the tree of 7bbb246; a first at 09cfd98 gave the same) gave SIGNOFF OPEN, 26 checks
 passing, the sign-off's fault check among them (the gap and resets runs fail on the 1.8 RTL), and bench, coverage,
 mutants and the gate-level runs open on the swap test's pending rows, as for 1.8. The release run (`make
-speed-handoff` in a clean clone at 637f5fd, 24 minutes) rebuilt the record's DEF and netlist byte for byte (DEF
+speed-handoff` in a clean clone at 7bbb246, 23 minutes) rebuilt the record's DEF and netlist byte for byte (DEF
 `44f30f2dd2916d82`, netlist `9bde42442715b88f` by SHA-256 prefix; the 1.7 DEF `f96c8c12a7b937fb` as before) and gave
 SIGNOFF FAIL under the release bars on bench, coverage, mutants and gatesim alone, 27 checks passing (fault check and
 record among them), with the margins, the power breakdown, every own check and the views with their checks passing.
