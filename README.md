@@ -26,7 +26,7 @@ edge of the corner region, histogram banks in the east leg, the notch (ADC back 
 | 1.7, memories of one generator: the 1.6 slice with fakeram7_128x64 halves in the 1.6 slot | 038d157 (tag `v1.7` where tags are kept) | mem-record (layout of 2362baa); mem-signoff: `make mem-handoff` at 29951f8 | not signed off: power, IR and the power goal stay open (SIGNOFF OPEN in the record; SIGNOFF FAIL under the release bars on those three alone, 27 checks passing) because the locked limits keep a fixed power for fakeram_256x64, which 1.7 does not have; measured beside the sign-off, 37.42 mW against a goal of 38.0 mW and IR 1.04%; every own check and view check passing (State) |
 | 1.7.1, the 1.7 layout on its mended limits | 85073c0 (tag `v1.7.1` where tags are kept) | mem-record (1.7.1, at a92c1e5 on the 1.7 layout); mem-signoff (1.7.1): `make mem-handoff` at 7179eb4 | signed off: SIGNOFF PASS under the release bars (30 passed), 37.42 mW against a goal of 38.0 mW and IR 1.04% from the sign-off's own checks, every own check and view check passing; the layout, DEF and netlist of 1.7, byte for byte |
 | 1.8, 1200 MHz speed grade of 1.7, closed at 833 ps | f3db61e (tag `v1.8` where tags are kept) | speed-record (at f28f3de); speed-signoff: `make speed-handoff` at c4ad3bb | not signed off: SIGNOFF FAIL under the release bars on bench, coverage, mutants and gatesim alone (26 checks passing), because the locked bench's swap test stops on its own plan at 833 ps; every timing, clock, power (40.91 mW against 43.5 mW), IR and layout target met, every own check and view check passing (State) |
-| 1.8.1, the core register block's SWAP and reset mends on 1.8 | b65aea0 (tag `v1.8.1` where tags are kept) | speed-mend record on the tree of 7bbb246 (first at 09cfd98); speed-mend release run: `make speed-handoff` at 7bbb246 | not signed off, as 1.8: SIGNOFF FAIL under the release bars on bench, coverage, mutants and gatesim alone (27 checks passing, the fault check of the two mends among them), because the locked bench's swap test stops on its own plan at 833 ps; every timing, clock, power (41.09 mW against 43.5 mW), IR and layout target met, every own check and view check passing (State) |
+| 1.8.1, the core register block's SWAP and reset mends on 1.8 | 9cead9a (tag `v1.8.1` where tags are kept) | speed-mend record on the tree of 7bbb246 (first at 09cfd98); speed-mend release run: `make speed-handoff` at 7bbb246 | not signed off, as 1.8: SIGNOFF FAIL under the release bars on bench, coverage, mutants and gatesim alone (27 checks passing, the fault check of the two mends among them), because the locked bench's swap test stops on its own plan at 833 ps; every timing, clock, power (41.09 mW against 43.5 mW), IR and layout target met, every own check and view check passing (State) |
 
 Release 1.1 is an ECO on the 1.0 layout. Its RTL, constraint, model and bench changes are patches in `eco/framing/`, applied
 to a copy of the sources. The RTL, bench, model, vectors, constraints and flow scripts of release 1.0 are unchanged since
