@@ -92,3 +92,11 @@ name = "unmended_reset"
 patch = "speed/faults/unmended.patch"
 build = "make speed-src"
 fails = "bench:run/test=resets,cases=cases"
+
+# The bench's test of a write to BURST during an armed or active burst (burst run) must fail when the capture unit
+# takes the burst's length and bank from the register in every cycle but that of an accepted arm.
+[[fault]]
+name = "burst_fields"
+patch = "speed/faults/burst_fields.patch"
+build = "make speed-src"
+fails = "bench:run/test=burst,cases=cases"

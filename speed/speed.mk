@@ -2,7 +2,8 @@
 # The patches in speed/ are applied to a copy of the release 1.7 sources (the 1.0 files with the patches of 1.1, the
 # grade, 1.4, 1.5, 1.6 and 1.7), so that every file of releases 1.0 to 1.7 stays as it is. The first sets clk_core to
 # 833 ps in the constraints and the design description (release 1.8). The second adds the bench's tests of the core
-# register block's SWAP and reset handling, and the third mends that block (release 1.8.1). The whole flow, from
+# register block's SWAP and reset handling, and the third mends that block (release 1.8.1). The fourth adds the bench's
+# test of a write to BURST during an armed or active burst, which keeps the burst's length and bank. The whole flow, from
 # synthesis to the spare stage, runs in that copy from its own Makefile: make speed-place, make speed-spare-final. Its
 # build folder is kept when the sources are copied again, and its stages are redone by their content hashes.
 SPEED := build/speed
