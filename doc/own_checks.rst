@@ -205,7 +205,9 @@ Release 1.8.1
 -------------
 
 ``make speed-checks`` runs the checks of 1.8 on the 1.8.1 layout, unchanged. The bench's new tests are the sign-off's,
-and the sign-off's fault check, with the two faults of ``signoff/rxeq_1200.toml``, shows them failing on the 1.8 RTL.
+and the sign-off's fault check, with the two faults of ``signoff/rxeq_1200.toml`` that name the 1.8 RTL, shows them failing
+on it; its third fault, a capture unit that takes the burst's length and bank from BURST in every cycle but that of an
+accepted arm, shows the burst run's test of a BURST write during a burst failing.
 ``make speed-bench-909`` runs the sign-off's design, bench, coverage and mutant checks on the 1.8.1 copy with clk_core at
 909 ps, where the bench's swap test can place its request; it stands beside the pending rows of the 833 ps sign-off,
 judges nothing of its own, and is not a sign-off.

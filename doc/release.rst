@@ -776,3 +776,16 @@ Open items and what is not checked
 * As for 1.8: V3's arrival wording, the SRAM gate test's logic-only judgement, the mutants on the SE pins set aside by
   the sign-off, the RTL compare points that rest on random simulation, the SRAMs' typical-only timing and power, DRC
   over the windows no draw covered (47 outside the notch), and any use of the views by a top.
+
+Bench after the release commit
+------------------------------
+
+Since the release commit, ``speed/4_bench.patch`` adds to the burst run a test of a write to BURST during an armed
+burst (a refused arm) and during an active burst, with other LENGTH and BANK fields: BURST must read the written
+fields, and the burst must keep the length and bank it was armed with (specification, Burst capture). A capture unit
+that takes those fields from BURST in every cycle but that of an accepted arm passed every earlier test of every
+release; the sign-off's fault check now lists it and the burst run catches it. The RTL, layout and figures of 1.8.1 are
+unchanged: the record run at ``34b3d83`` on a new machine rebuilt the same DEF and netlist and gave SIGNOFF OPEN with 26
+checks passing, the fault check's three items among them (``runs/speed-burst.rst``). On this machine the mutant check
+at 909 ps catches 29 of 30 and 19 of 20, with or without the new test: control mutant #94, a clock request stuck at 1,
+survives with an undecided proof. The benches of releases 1.0 to 1.8 lack the test.

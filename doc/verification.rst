@@ -209,6 +209,8 @@ What the bench does not check
   judges them from the fourth clk_reg edge after the pin falls.
 * Not driven at all: a swap during a burst, HIST_SKIPPED, counts saturating at 65535,
   and scan shift (``scan_en`` stays 0; the scan shift simulation is one of the project's own checks).
+* A write to BURST during an armed or active burst with other LENGTH or BANK fields is not driven either. The release
+  1.8.1 bench drives it (Release 1.8.1 bench: BURST written during a burst, below).
 * The interface specification does not say how soon ``dec_valid`` falls after ``rst_core_n`` is asserted. The bench accepts
   decision words in flight for three clk_core edges after the pin falls, provided they are correct, and requires
   ``dec_valid`` low from then on.
@@ -872,3 +874,39 @@ What these tests do not check:
   specification's two-stage synchronizer gives.
 * A faster core clock. The HOLD state's 30 core edges cover two clk_reg periods and the synchronizer at clk_core up to
   about 1.4 GHz.
+
+Release 1.8.1 bench: BURST written during a burst
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's Burst capture section has every write to BURST write LENGTH and BANK, a refused arm and a cancel
+included, while an armed or active burst keeps the length and bank it was armed with. A capture unit that took the
+burst's length and bank from BURST in every cycle but that of an accepted arm passed every test: no earlier run tells
+the armed fields from those of a later BURST write (the ``burst`` run's cancel writes other fields, but ends the
+burst). ``speed/4_bench.patch`` adds that test to the end of the ``burst`` run of the 1.8.1 bench; the bench keeps its
+twelve runs.
+
+* Armed. A burst of 100 words into bank 1 is armed, and before its start word a write of BURST = 0x80000027 (an arm of
+  40 words into bank 0) must be refused: EVENTS.BURST_REFUSED set, STATUS.BURST_ACTIVE still set, and BURST reading
+  0x027. Two blocks follow. The burst must end with BURST_DONE, entries 0 to 99 of bank 1 must equal the words as the
+  scoreboard stored them, and marks written beforehand in bank 1 entry 100 and bank 0 entries 0, 39 and 40 must stay.
+* Active. A burst of 200 words into bank 0 is armed, and 20 core cycles into its first block a write of BURST =
+  0x000001EF (bank 1, 240 words, neither arming nor cancelling) is made while the burst stores its first blocks; the
+  bench stops with a bench error unless the write ends while the scoreboard's burst is active with fewer than 150
+  entries stored. Four blocks follow. The burst must end with BURST_DONE and no BURST_REFUSED, BURST must read 0x1EF,
+  entries 0 to 199 of bank 0 must equal the scoreboard's, and marks in bank 0 entry 200 and bank 1 entries 150, 200 and
+  239 must stay.
+
+The sign-off configuration of 1.8.1 lists that capture unit as a fault (``speed/faults/burst_fields.patch``, the one-line
+change to ``rtl/rxeq_capture.sv``) that the ``burst`` run must catch; in the record run the fault check passed with the
+armed part failing first (entry 0 of the 100-word burst read from bank 1 differs, since the burst went into bank 0).
+The active part was seen to fail on its own once, outside the sign-off: with the armed part's refused arm written with
+the armed fields (so that it cannot fail) and a capture unit that loads the length and bank in every cycle of a running
+burst, the ``burst`` run failed at entry 26 of the 200-word burst. On the 1.8.1 RTL the ``burst`` run passes on the RTL
+at 833 ps, on the synthesized and final netlists from all four starts, and at 909 ps (``runs/speed-burst.rst``).
+
+What this test does not check:
+
+* A cancel's fields: the cancel in the ``burst`` run writes LENGTH 0 and BANK 0, and BURST is not read after it.
+* A BURST write during a burst whose length differs and whose bank is the same, or the reverse; the test changes both.
+* Releases 1.0 to 1.8 keep their benches, which lack this test; the release 1.0 bench and the release 1.1 bench patch
+  are the specification's locked files.

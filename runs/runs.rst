@@ -570,3 +570,13 @@ place-and-route tool's own timer on placement parasitics, ideal clocks before th
      - +8.6 (sign-off, FF)
      - n/a
      - 0
+   * - `speed-burst <speed-burst.rst>`_ (release 1.8.1 bench with the test of a BURST write during a burst, ``make speed-record`` on a new machine: SIGNOFF OPEN on the four pending items of the bench's swap test, fault check 3 of 3; byte-identical layout)
+     - 34b3d83
+     - GDS, sign-off
+     - 49,150 (744 spares)
+     - 7,090
+     - +7.7 (sign-off, SS)
+     - 0
+     - +8.6 (sign-off, FF)
+     - n/a
+     - 0 (50 windows of the default draw)

@@ -26,7 +26,7 @@ edge of the corner region, histogram banks in the east leg, the notch (ADC back 
 | 1.7, memories of one generator: the 1.6 slice with fakeram7_128x64 halves in the 1.6 slot | 038d157 (tag `v1.7` where tags are kept) | mem-record (layout of 2362baa); mem-signoff: `make mem-handoff` at 29951f8 | not signed off: power, IR and the power goal stay open (SIGNOFF OPEN in the record; SIGNOFF FAIL under the release bars on those three alone, 27 checks passing) because the locked limits keep a fixed power for fakeram_256x64, which 1.7 does not have; measured beside the sign-off, 37.42 mW against a goal of 38.0 mW and IR 1.04%; every own check and view check passing (State) |
 | 1.7.1, the 1.7 layout on its mended limits | 85073c0 (tag `v1.7.1` where tags are kept) | mem-record (1.7.1, at a92c1e5 on the 1.7 layout); mem-signoff (1.7.1): `make mem-handoff` at 7179eb4 | signed off: SIGNOFF PASS under the release bars (30 passed), 37.42 mW against a goal of 38.0 mW and IR 1.04% from the sign-off's own checks, every own check and view check passing; the layout, DEF and netlist of 1.7, byte for byte |
 | 1.8, 1200 MHz speed grade of 1.7, closed at 833 ps | f3db61e (tag `v1.8` where tags are kept) | speed-record (at f28f3de); speed-signoff: `make speed-handoff` at c4ad3bb | not signed off: SIGNOFF FAIL under the release bars on bench, coverage, mutants and gatesim alone (26 checks passing), because the locked bench's swap test stops on its own plan at 833 ps; every timing, clock, power (40.91 mW against 43.5 mW), IR and layout target met, every own check and view check passing (State) |
-| 1.8.1, the core register block's SWAP and reset mends on 1.8 | 9cead9a (tag `v1.8.1` where tags are kept) | speed-mend record on the tree of 7bbb246 (first at 09cfd98); speed-mend release run: `make speed-handoff` at 7bbb246 | not signed off, as 1.8: SIGNOFF FAIL under the release bars on bench, coverage, mutants and gatesim alone (27 checks passing, the fault check of the two mends among them), because the locked bench's swap test stops on its own plan at 833 ps; every timing, clock, power (41.09 mW against 43.5 mW), IR and layout target met, every own check and view check passing (State) |
+| 1.8.1, the core register block's SWAP and reset mends on 1.8 | 9cead9a (tag `v1.8.1` where tags are kept) | speed-mend record on the tree of 7bbb246 (first at 09cfd98); speed-mend release run: `make speed-handoff` at 7bbb246; speed-burst record at 34b3d83 (the bench's BURST test, same layout) | not signed off, as 1.8: SIGNOFF FAIL under the release bars on bench, coverage, mutants and gatesim alone (27 checks passing, the fault check of the two mends among them), because the locked bench's swap test stops on its own plan at 833 ps; every timing, clock, power (41.09 mW against 43.5 mW), IR and layout target met, every own check and view check passing (State) |
 
 Release 1.1 is an ECO on the 1.0 layout. Its RTL, constraint, model and bench changes are patches in `eco/framing/`, applied
 to a copy of the sources. The RTL, bench, model, vectors, constraints and flow scripts of release 1.0 are unchanged since
@@ -103,7 +103,9 @@ or refuses the request, and a core reset that withdraws an answer holds the acce
 either taken with its answer or performed again after the reset. Its sources are the 1.8 copy with
 `speed/2_bench.patch` (the bench's tests of both faults) and `speed/3_rtl.patch` (the mend); the flow, settings and
 constraints are those of 1.8, on a new layout (every layer) in the same slot (`runs/speed-mend.rst`). No ECO was made,
-so no ECO or metal-change script belongs to this release.
+so no ECO or metal-change script belongs to this release. Since its release commit, `speed/4_bench.patch` adds the
+bench's test of a write to BURST during an armed or active burst, which must leave the burst's length and bank as armed
+(`runs/speed-burst.rst`); the RTL and layout of 1.8.1 are unchanged.
 
 ## Targets and results
 
@@ -243,11 +245,12 @@ The 1.8.1 mend's own targets, the bench's new tests and the fault check of `sign
 | Reads of a gradient, kernel and snapshot entry against a core reset from the request to past the answer, 3 to 40 edges long | every answer equal to the entry | 1,862 of 1,862 cases in each window (every start edge with every length); on the 1.8 RTL 35, 36 and 35 returned 0 |
 | Writes against the same resets | one answered before the reset not performed again after it | 1,862 of 1,862 cases; on the 1.8 RTL 230 performed twice or not at all |
 | The tests fail on the RTL they mend | sign-off fault check | passes: the gap and resets runs fail on the copy without `speed/3_rtl.patch` |
+| A write to BURST during an armed burst (a refused arm) and during an active burst, with other LENGTH and BANK | BURST reads the written fields; the burst keeps its armed length and bank | passes in the burst run at 833 ps and 909 ps and on both netlists; the sign-off's fault check passes: the burst run fails on a capture unit that takes the fields from BURST in every cycle but that of an accepted arm (`runs/speed-burst.rst`, record at 34b3d83) |
 | Ports, pins, pin order, outline against 1.7 | unchanged | frozen check passes (ports, pins, pin order, outline) |
 | Margins of 1.8 | recorded before and after | setup +7.7 ps (+13.1), FF hold +8.6 ps (+7.5), decision outputs +106.2 ps (+98.8), skew 74.8 ps (65.1), worst regional enable +67.7 ps (+87.0), worst SRAM gate enable +7.4 ps (+25.3); causes not traced (`runs/speed-mend.rst`) |
 | Spare groups | 1.3 pitch, count and any move past 2 um stated | 31 groups, 744 cells; group 21 4.1 um from its point among the north coefficient registers (stage limit 4.5 um for this release); every row within 20.62 um of a group (limit 22 um) |
 | Bench at 833 ps | every test passes | 11 of 12 runs, the new tests among them; the swap test stops on its own plan as in 1.8: pending, see State |
-| Bench, coverage and mutants at 909 ps (`make speed-bench-909`) | recorded | 12 of 12 runs, 99.6% of lines and 99.3% of branches, 29 of 30 and 20 of 20 mutants |
+| Bench, coverage and mutants at 909 ps (`make speed-bench-909`) | recorded | 12 of 12 runs, 99.6% of lines and 99.3% of branches, 29 of 30 and 20 of 20 mutants (speed-mend); on this machine at 34b3d83, and at 8474cca before the BURST test, 29 of 30 and 19 of 20: control mutant #94, a clock request stuck at 1, survives with an undecided proof (`runs/speed-burst.rst`) |
 | DRC windows seen drawn | recorded | 140 of 247 in nine draws, every draw passing; 47 outside the notch not seen drawn (`runs/speed-mend.rst`) |
 
 Power on the bench's workload is 38.95 mW (1.0), 39.02 mW (1.1), 42.18 mW (1.2 at 1.1 GHz, no SLVT cell) 42.23 mW (1.3), 42.23 mW (1.4), 34.87 mW (1.5, with the SRAM gates; goal at most 38.0 mW) and 35.20 mW (1.6, in the smaller L). The power
@@ -273,7 +276,7 @@ The corrected size estimate of the block is about 45,000 placed cells at QUAD_TE
 | `power/` | release 1.5: the RTL and flow patches, the make includes, the lockstep comparison (`power/lockstep/`), the power breakdown, arrival and stage power scripts |
 | `area/` | release 1.6: the flow patch, the make includes, the outline derivation, the floorplan check's bad copy, the density report, and the SRAM gate test-enable test (`area/sram_gate/`) |
 | `mem/` | release 1.7: the RTL and flow patches, the make includes, the outline check, the floorplan check's bad copy, the frozen start, the read and write slack script, and the lockstep comparison with 1.6 (`mem/lockstep/`) |
-| `speed/` | releases 1.8 and 1.8.1: the period patch (1.8), the bench's tests of the register block's mends and the mend itself (1.8.1), the make includes, the class, leakage and read-and-write scripts, the lockstep comparison with 1.7 (`speed/lockstep/`), and the fault patch of the sign-off's fault check (`speed/faults/`) |
+| `speed/` | releases 1.8 and 1.8.1: the period patch (1.8), the bench's tests of the register block's mends and the mend itself (1.8.1), the bench's test of a BURST write during a burst (`speed/4_bench.patch`), the make includes, the class, leakage and read-and-write scripts, the lockstep comparison with 1.7 (`speed/lockstep/`), and the fault patches of the sign-off's fault check (`speed/faults/`) |
 | `signoff/` | sign-off configurations (`rxeq.toml` for 1.0, `rxeq_framing.toml` for 1.1, `rxeq_1100.toml` for 1.2, `rxeq_1100_spares.toml` for 1.3, `rxeq_1100_stop.toml` for 1.4, `rxeq_1100_power.toml` for 1.5, `rxeq_1100_area.toml` for 1.6, `rxeq_1100_mem.toml` for 1.7 and 1.7.1, `rxeq_1200.toml` for 1.8 and 1.8.1), locked limits, the pending list (`signoff/pending`), the project's own checks |
 | `tools/` | the tool layer: synthesis script, tool names, wrappers and tool notes (`tools/README.rst`) |
 | `runs/` | run table, run records, `signoff.csv` |
@@ -394,7 +397,7 @@ a831b32 and the release run at d3ba1fb), 1.7 from mem-layout, mem-power, mem-loc
 mem-drc (the layout of 2362baa and the release run at 29951f8), 1.7.1 from the 1.7.1 record and release runs in
 mem-signoff (a92c1e5 and 7179eb4), 1.8 from speed-layout, speed-record, speed-signoff, speed-lockstep and speed-drc
 (the record at f28f3de and the release run at c4ad3bb), 1.8.1 from speed-mend (the record on the tree of 7bbb246
-and the release run at 7bbb246). `doc/release.rst` describes the eleven releases. RTL was frozen at commit 5723790 and
+and the release run at 7bbb246) and, for the bench's BURST test, speed-burst (the record at 34b3d83). `doc/release.rst` describes the eleven releases. RTL was frozen at commit 5723790 and
 changed once after that, at 2086ec0, for the hand-off review's full-scan finding (`doc/design_review.rst`, H1). Release 1.1
 changes RTL only through the patch `eco/framing/rtl.patch`, releases 1.2 and 1.3 not at all, release 1.4 only through
 `eco/stop/rtl.patch`, for the plan's release 1.4 section and the design review's rows U1 to U3, and release 1.5 only
@@ -453,6 +456,15 @@ SIGNOFF FAIL under the release bars on bench, coverage, mutants and gatesim alon
 record among them), with the margins, the power breakdown, every own check and the views with their checks passing.
 Release 1.8.1 is therefore not signed off either, on the same four items alone; SIGNOFF PASS waits, as for 1.8, on a
 bench whose swap test can place its request at 833 ps.
+
+Since 1.8.1's release commit, `speed/4_bench.patch` adds to the burst run the test of a write to BURST during an armed
+burst (a refused arm) and during an active burst, with other LENGTH and BANK fields, and `signoff/rxeq_1200.toml` lists
+the capture unit that passed every earlier test, one that takes those fields from BURST in every cycle but that of an
+accepted arm, as a third fault. The record run (`make speed-record` at 34b3d83, on a new machine, layouts built from an
+empty build folder) gave SIGNOFF OPEN with 26 checks passing, the fault check's three items among them, on
+byte-identical 1.7 and 1.8.1 DEF files and netlist and the same 16 recorded figures; the burst run passes at 833 ps, on
+both netlists from all four starts, and at 909 ps (`runs/speed-burst.rst`). The release run was not repeated. The
+benches of 1.0 to 1.8 lack the test; those of 1.0 and 1.1 are locked.
 
 Since 1.8, `speed/` holds the bench's tests and the mend, `signoff/rxeq_1200.toml` the two faults of the fault check,
 the lockstep comparison of 1.7 and 1.8 builds its 1.8 side from release 1.8's own sources, and the spare stage of the
@@ -548,7 +560,12 @@ Open, and written down where they stand:
 - Releases 1.8 and 1.8.1: bench, coverage, mutants and the gate-level runs are open in the sign-off
   (`signoff/pending`), because the locked bench's swap test stops on its own plan at 833 ps; under the release bars the
   sign-off therefore ends in SIGNOFF FAIL on those four items alone. At 909 ps the 1.8.1 RTL and bench pass every run,
-  99.6% of lines and 99.3% of branches, 29 of 30 and 20 of 20 mutants (`make speed-bench-909`).
+  99.6% of lines and 99.3% of branches, 29 of 30 and 20 of 20 mutants (`make speed-bench-909`, speed-mend runs); on
+  this machine, with or without the BURST test, 29 of 30 and 19 of 20.
+- Control mutant #94 of the 1.8.1 draw at 909 ps (`ev_burst_done` stuck at 1 in the capture unit's clock request)
+  survives on this machine: its equivalence proof gives no answer, and it was not a survivor in the speed-mend runs. No
+  test was written for it, since by reasoning, not proof, a clock request stuck at 1 shows at no port
+  (`runs/speed-burst.rst`).
 - Release 1.8.1's thinner margins, though met: setup +7.7 ps on a snapshot SRAM's chip enable (+13.1 ps in 1.8), skew
   74.8 ps of 80 (65.1 ps), the snapshot bank 1 upper half's SRAM gate enable +7.4 ps (+25.3 ps), worst regional enable
   +67.7 ps (+87.0 ps); causes not traced. Spare group 21 stands 4.1 um from its point (stage limit 4.5 um for 1.8.1).
