@@ -29,6 +29,9 @@ All on this machine, at commit 34b3d83 (the test and the fault entry) unless nam
 * CI (``make ci``, its 21 steps) on the clone at 8474cca with the fault planted: every step passed (8:47; the three
   steps that start with the model's tests failed first for want of pytest in this shell, which ``.ci/run`` installs, and
   passed once it was installed).
+* CI (``.ci/run`` in a clean clone at 4643f96, bare PATH, empty HOME): 21 steps passed in 8:32. In the same clone with
+  the fault planted, the ``ci-speed-bench`` step fails on the burst run (``entry 0 of a burst armed before a refused
+  arm``).
 
 Record run (``make speed-record``)
 ----------------------------------

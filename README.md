@@ -366,7 +366,7 @@ Verilator, KLayout and the ASAP7 kit, and the synthesis, place-and-route, simula
   speed-lockstep-bad` run the lockstep comparison with 1.7 and its fault cases. Any target of the 1.8 flow runs as
   `make speed-TARGET` (for example `make speed-place`).
 
-The test command is `make ci` (run by `.ci/run`; 7 minutes 40 seconds on this machine for its 21 steps in a clean clone at 7bbb246, with a bare PATH and an empty HOME, beside the 1.8.1 release run). Its 21 steps run in nine groups side by side, each group
+The test command is `make ci` (run by `.ci/run`; 8 minutes 32 seconds on this machine for its 21 steps in a clean clone at 4643f96, with a bare PATH and an empty HOME; 7 minutes 40 seconds at 7bbb246 on the machine before). Its 21 steps run in nine groups side by side, each group
 in its own copy of the sources under `build/ci` with its own build folder, one group for every two cores, and each step
 keeps its log in `build/ci/logs`; a failing step fails the run, and the last lines list every step's result and time.
 The steps: the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement
